@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Every stage runs at a fixed thread count, so that a rebuild repeats it
+# exactly. CI runs three jobs side by side at 4 threads each.
+NUM_CORES ?= 8
 BUILD = build
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -28,7 +30,7 @@ include scripts/checks.mk
 # signoff exits non-zero on a failed check that is not on the pending list.
 .PHONY: ci ci-function-link ci-function-top
 ci:
-	$(MAKE) -j3 ci-function-link ci-function-top ci-flow
+	$(MAKE) -j3 NUM_CORES=4 ci-function-link ci-function-top ci-flow
 
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 

@@ -7,8 +7,8 @@ HANDOFF = $(BUILD)/handoff
 $(HANDOFF)/dinard_corr.lef: $(TOP_FINAL)/final.odb
 	@mkdir -p $(HANDOFF)/logs
 	$(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
-	  STAGE_SCRIPT=$(abspath flow/dinard_corr/link_lef.tcl) BUILD_DIR=$(abspath $(HANDOFF)) \
-	  LINK_ODB=$(abspath $<) VIEW_NAME=dinard_corr stage 2>&1 | tee $(HANDOFF)/logs/lef.log
+	  STAGE_SCRIPT=$(abspath flow/scripts/abstract_lef.tcl) BUILD_DIR=$(abspath $(HANDOFF)) \
+	  ABSTRACT_DB=$(abspath $<) VIEW_NAME=dinard_corr stage 2>&1 | tee $(HANDOFF)/logs/lef.log
 
 .PHONY: handoff
 handoff: $(HANDOFF)/dinard_corr.lef $(TOP_FINAL)/final.gds $(LINK_VIEWS)

@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 include $(DESIGN_CONFIG)
 include $(FLOW_HOME)/scripts/variables.mk
 

@@ -50,7 +50,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # PARTITIONS
 # Lower row R0, u_link0 west of u_link2. Upper row MX, u_link1 west of
-# u_link3. Each partition's signal pins lie on its edge that faces the spine.
+# u_link3. Each partition's signal pins lie on its edge that faces the spine,
+# less than two rows from it: the spine's outer rails need a gap.
 set faults {}
 set partitions [dict create]
 foreach {name orient row column} {u_link0 R0 lower west u_link2 R0 lower east u_link1 MX upper west u_link3 MX upper east} {
@@ -69,12 +70,12 @@ foreach {name orient row column} {u_link0 R0 lower west u_link2 R0 lower east u_
   set box [$inst getBBox]
   if {$row eq "lower"} {
     set facing [$box yMax]
-    if {$facing > $spine_bottom || $spine_bottom - $facing >= $row_height} {
+    if {$facing > $spine_bottom || $spine_bottom - $facing >= 2 * $row_height} {
       lappend faults "$name does not meet the spine from below"
     }
   } else {
     set facing [$box yMin]
-    if {$facing < $spine_top || $facing - $spine_top >= $row_height} {
+    if {$facing < $spine_top || $facing - $spine_top >= 2 * $row_height} {
       lappend faults "$name does not meet the spine from above"
     }
   }

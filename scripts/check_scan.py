@@ -119,7 +119,7 @@ def main():
         line = f"chain {chain}: {length} shifts"
         if args.level == "dinard_corr" and chain < LINK_CHAINS and link[chain] is not None:
             segment = length - PARTITIONS * link[chain]
-            line += f" (top segment {segment}, then {PARTITIONS} x {link[chain]} in corr_link)"
+            line += f" ({PARTITIONS} x {link[chain]} in corr_link, then top segment {segment})"
             if segment <= 0:
                 faults.append(f"chain {chain} is no longer than its partition segments")
         print(line)

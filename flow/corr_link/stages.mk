@@ -2,12 +2,12 @@ LINK_DIR = $(BUILD)/corr_link
 LINK_CONFIG = flow/corr_link/config.mk
 LINK_COMMON = $(LINK_CONFIG) flow/corr_link/settings.mk flow/stage.mk flow/scripts/common.tcl flow/constraints/corr_link.sdc
 
-# $(call run_stage,CONFIG,SCRIPT,FOLDER)
+# $(call run_stage,CONFIG,SCRIPT,FOLDER[,VARIABLES,LOG])
 define run_stage
 	@mkdir -p $(3)/logs
 	$(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath $(1)) \
-	  STAGE_SCRIPT=$(abspath $(2)) BUILD_DIR=$(abspath $(3)) stage \
-	  2>&1 | tee $(3)/logs/$(basename $(notdir $(2))).log
+	  STAGE_SCRIPT=$(abspath $(2)) BUILD_DIR=$(abspath $(3)) $(4) stage \
+	  2>&1 | tee $(3)/logs/$(or $(5),$(basename $(notdir $(2)))).log
 endef
 
 $(LINK_DIR)/floorplan.sig: $(LINK_SYNTH)/1_2_yosys.v FORCE
@@ -69,15 +69,25 @@ $(LINK_DIR)/route.odb: $(LINK_DIR)/route.sig
 .PHONY: link-route
 link-route: $(LINK_DIR)/route.odb
 
-# The ECO repairs on extracted parasitics what the estimates missed.
+# The ECO repairs on extracted parasitics what the estimates missed, in two
+# rounds: the second repairs what the first round's routing changed.
+LINK_ECO = $(LINK_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/corr_link/eco.tcl
+
 $(LINK_DIR)/eco.sig: $(LINK_DIR)/route.odb FORCE
-	$(call signature,$(LINK_COMMON) flow/corr_link/extract.tcl flow/corr_link/eco.tcl $<)
+	$(call signature,$(LINK_ECO) $<)
 
 $(LINK_DIR)/eco.odb: $(LINK_DIR)/eco.sig
-	$(call run_stage,$(LINK_CONFIG),flow/corr_link/extract.tcl,$(LINK_DIR))
-	$(call run_stage,$(LINK_CONFIG),flow/corr_link/eco.tcl,$(LINK_DIR))
+	$(call run_stage,$(LINK_CONFIG),flow/scripts/extract.tcl,$(LINK_DIR),ECO_FROM=route,extract)
+	$(call run_stage,$(LINK_CONFIG),flow/corr_link/eco.tcl,$(LINK_DIR),ECO_FROM=route ECO_TO=eco,eco)
 
-$(LINK_DIR)/final.sig: $(LINK_DIR)/eco.odb FORCE
+$(LINK_DIR)/eco2.sig: $(LINK_DIR)/eco.odb FORCE
+	$(call signature,$(LINK_ECO) $<)
+
+$(LINK_DIR)/eco2.odb: $(LINK_DIR)/eco2.sig
+	$(call run_stage,$(LINK_CONFIG),flow/scripts/extract.tcl,$(LINK_DIR),ECO_FROM=eco,extract2)
+	$(call run_stage,$(LINK_CONFIG),flow/corr_link/eco.tcl,$(LINK_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
+
+$(LINK_DIR)/final.sig: $(LINK_DIR)/eco2.odb FORCE
 	$(call signature,$(LINK_COMMON) flow/corr_link/finish.tcl $<)
 
 $(LINK_DIR)/final/final.odb: $(LINK_DIR)/final.sig
@@ -94,9 +104,10 @@ runs/corr_link.png: $(LINK_DIR)/final/final.odb
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r $(LINK_DIR)/final/picture.py
 
 # VIEWS
-# The top starts from views of the clock tree database, which are estimates,
-# and takes the final ones once the partition is routed.
-LINK_VIEW_DB = $(firstword $(wildcard $(LINK_DIR)/final/final.odb) $(LINK_DIR)/cts.odb)
+# The top starts from views of the placed database, which are estimates,
+# and takes the final ones once the partition is routed. Each timing view is
+# written in a session of its own.
+LINK_VIEW_DB = $(firstword $(wildcard $(LINK_DIR)/final/final.odb) $(LINK_DIR)/place.odb)
 LINK_VIEW_DIR = $(LINK_DIR)/views
 
 # $(call write_link_view,VIEW,VARIABLES)

@@ -25,7 +25,7 @@ read_constraints
 # A routed database is extracted with the capacitance scaled for the corner,
 # as sign-off does it.
 set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
-if {[file tail $database] eq "cts.odb"} {
+if {[file tail $database] ne "final.odb"} {
   estimate_parasitics -placement
 } else {
   define_process_corner -ext_model_index 0 nominal

@@ -1,7 +1,9 @@
 source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/../scripts/corner_rc.tcl
 
 read_stage place
 read_constraints
+scale_corner_rc
 set_routing
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -44,6 +46,61 @@ foreach partition [macros_of corr_link] {
     -location [list [ord::dbu_to_microns [$pin xMin]] $y] -buffer_name ${name}_clock_buffer \
     -net_name ${name}_clock
 }
+estimate_parasitics -placement
+detailed_placement
+
+# CLOCK FANOUT
+# The tree builder clusters the leaves by 8, but its root drove 16 leaf
+# buffers of apb_clk, against the kit's fanout limit of 8. A clock buffer
+# with more sinks than the limit has them split by position into groups,
+# each behind a new buffer of its own master.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry [lrange $sinks $first [expr {$first + $size - 1}]] {
+        set iterm [lindex $entry 1]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set n [llength $pins]
+      insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+        -buffer_name clock_split_$count -net_name clock_split_$count \
+        -location [list [expr {$sum_x / $n / double($dbu)}] [expr {$sum_y / $n / double($dbu)}]]
+      incr count
+    }
+    puts "[$net getName]: [llength $sinks] sinks split behind $groups buffers"
+  }
+  return $count
+}
+split_clock_fanout 8
 estimate_parasitics -placement
 detailed_placement
 
@@ -94,6 +151,7 @@ estimate_parasitics -placement
 # once the tree exists.
 set ::clock_tree_built 1
 read_constraints
+scale_corner_rc
 estimate_parasitics -placement
 
 # The partitions' registers see the latency at their clk pins plus the

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 
-read_stage route
+read_stage eco2
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 set area [expr {$area / [$block getDbUnitsPerMicron] ** 2}]
-set violations [regexp -all -line {^violation type} [exec cat $reports/route_drc.rpt]]
+set violations [regexp -all -line {^violation type} [exec cat $reports/eco2_drc.rpt]]
 
 # DATABASE
 # Written before extraction, which drops the router's patches.
@@ -36,11 +36,17 @@ write_def $final/final.def
 write_verilog $final/final.v
 
 # TIMING
+# The kit's rules are nominal only; the slow corner is timed with 12% more
+# capacitance and the fast one with 12% less, as in sign-off.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final/final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $final/final_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $final/final_fast.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $final/final.spef
+  read_spef -corner $corner $final/final_$corner.spef
 }
 report_stage_timing $reports/final_timing.rpt
 report_clock_skew > $reports/final_skew.rpt

@@ -42,13 +42,18 @@ set edge_x $::env(EDGE_MARGIN_X)
 set edge_y $::env(EDGE_MARGIN_Y)
 set spine_height [expr {$::env(SPINE_ROWS) * $row_height}]
 
-# The lower partitions sit on the core's lower edge, and the spine starts at
-# the first row above them.
+# The lower partitions sit on the core's lower edge, and the spine starts on
+# the row grid at least one row above them; the upper partitions start one
+# row above the spine. The spine's outer rails are centred on its edges: on
+# a partition's edge the last one shorted VDD to the partition's Metal1
+# obstruction, and 2.5 um from it the first one got no via stacks, since the
+# TopMetal1 straps keep their spacing from the obstruction.
 set core_width [snap_down [expr {2 * $link_width + $::env(PARTITION_CHANNEL)}] $site_width]
 set die_width [expr {$core_width + 2 * $edge_x}]
-set spine_bottom [expr {$edge_y + [snap_up $link_height $row_height]}]
+set spine_bottom [expr {$edge_y + [snap_up [expr {$link_height + $row_height}] $row_height]}]
 set spine_top [expr {$spine_bottom + $spine_height}]
-set core_height [snap_up [expr {$spine_top + $link_height - $edge_y}] $row_height]
+set upper_y [expr {$spine_top + $row_height}]
+set core_height [snap_up [expr {$upper_y + $link_height - $edge_y}] $row_height]
 set die_height [expr {$core_height + 2 * $edge_y}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $edge_x $edge_y [expr {$edge_x + $core_width}] [expr {$edge_y + $core_height}]]
@@ -111,8 +116,8 @@ set y_lower $edge_y
 foreach {name x y orient} [list \
     u_link0 $edge_x $y_lower R0 \
     u_link2 $x_east $y_lower R0 \
-    u_link1 $edge_x $spine_top MX \
-    u_link3 $x_east $spine_top MX] {
+    u_link1 $edge_x $upper_y MX \
+    u_link3 $x_east $upper_y MX] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 

@@ -1,9 +1,11 @@
 source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/../scripts/corner_rc.tcl
 source [file dirname [info script]]/../scripts/scan.tcl
 source [file dirname [info script]]/../scripts/top_scan.tcl
 
 read_stage pdn
 read_constraints
+scale_corner_rc
 set_routing
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports

@@ -1,8 +1,10 @@
 source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/../scripts/corner_rc.tcl
 
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
+scale_corner_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports

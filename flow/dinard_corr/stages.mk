@@ -1,38 +1,15 @@
 TOP_DIR = $(BUILD)/dinard_corr
 TOP_CONFIG = flow/dinard_corr/config.mk
-TOP_COMMON = $(TOP_CONFIG) flow/stage.mk flow/scripts/common.tcl flow/constraints/dinard_corr.sdc
-VIEWS_DIR = $(LINK_DIR)/views
+TOP_COMMON = $(TOP_CONFIG) flow/stage.mk flow/scripts/common.tcl flow/scripts/corner_rc.tcl flow/constraints/dinard_corr.sdc
+VIEWS_DIR = $(LINK_VIEW_DIR)
 VIEW_CORNERS = slow typ fast
 
 # PARTITION VIEWS
-# Taken from the partition's latest database. Until it is routed that is the
-# placed one, so the views are a first estimate.
-LINK_VIEW_SOURCE ?= $(firstword $(wildcard $(LINK_DIR)/final/final.odb $(LINK_DIR)/route.odb \
-  $(LINK_DIR)/cts.odb) $(LINK_DIR)/place.odb)
-
-$(VIEWS_DIR)/views.sig: $(LINK_VIEW_SOURCE) FORCE
-	$(call signature,$(LINK_COMMON) flow/dinard_corr/link_lef.tcl flow/dinard_corr/link_lib.tcl $<)
-
-# $(call write_view,SCRIPT,LOG,VARIABLES)
-define write_view
-	@mkdir -p $(VIEWS_DIR)/logs
-	$(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath $(LINK_CONFIG)) \
-	  STAGE_SCRIPT=$(abspath $(1)) BUILD_DIR=$(abspath $(VIEWS_DIR)) \
-	  LINK_ODB=$(abspath $(LINK_VIEW_SOURCE)) $(3) stage 2>&1 | tee $(VIEWS_DIR)/logs/$(2).log
-endef
-
-$(VIEWS_DIR)/corr_link.lef: $(VIEWS_DIR)/views.sig
-	$(call write_view,flow/dinard_corr/link_lef.tcl,lef)
-
-# The partition's SDC leaves its drivers out with SDC_NO_DRIVERS, because
-# write_timing_model would count the clock port's driver into every arc.
-$(VIEWS_DIR)/corr_link_%.lib: $(VIEWS_DIR)/views.sig
-	$(call write_view,flow/dinard_corr/link_lib.tcl,lib_$*,VIEW_CORNER=$* SDC_NO_DRIVERS=1)
-
+# Written by the partition's view rule from its latest database.
 LINK_VIEWS = $(VIEWS_DIR)/corr_link.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/corr_link_$(corner).lib)
 
-.PHONY: link-views
-link-views: $(LINK_VIEWS)
+$(LINK_VIEWS): $(LINK_VIEW_DIR)/written
+	@test -f $@
 
 # TOP STAGES
 $(TOP_DIR)/floorplan.sig: $(TOP_SYNTH)/1_2_yosys.v $(LINK_VIEWS) FORCE
@@ -100,9 +77,30 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sig
 .PHONY: top-route
 top-route: $(TOP_DIR)/route.odb
 
+# The ECO repairs on extracted parasitics what the estimates missed, in two
+# rounds: the second repairs what the first round's routing changed.
+TOP_ECO = $(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/extract.tcl flow/dinard_corr/eco.tcl
+
+$(TOP_DIR)/eco.sig: $(TOP_DIR)/route.odb FORCE
+	$(call signature,$(TOP_ECO) $<)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=route,extract)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=route ECO_TO=eco,eco)
+
+$(TOP_DIR)/eco2.sig: $(TOP_DIR)/eco.odb FORCE
+	$(call signature,$(TOP_ECO) $<)
+
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco,extract2)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/eco2.odb
+
 TOP_FINAL = $(TOP_DIR)/final
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/route.odb FORCE
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco2.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig

@@ -53,10 +53,25 @@ proc stitch_segment {flops first_net last_net name} {
   place_at $tie [$box xMax] [$box yMin]
 }
 
+# A chain's last lockup latch stands at the core's point nearest to its
+# scan_out port, so that the long wire from the segment's last flop is timed
+# from that flop's edge, not from the latch's half cycle, as in the
+# partitions.
+proc place_beside_port {inst port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$port getBBox]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+  place_at $inst $x $y
+}
+
 # The top's flops on apb_clk make chain 4. Those on clk are cut into four
-# bands by location, and band k runs from scan_in[k] into u_link0's
-# scan_in[k], so chains 0 to 3 pass a top segment and then the four
-# partitions. The procs of scan.tcl must be loaded.
+# bands by location, and band k runs from u_link3's scan_out[k] to the
+# scan_out[k] port, so chains 0 to 3 pass the four partitions and then a top
+# segment. Every partition input stays wired as in the RTL, which keeps the
+# inserted scan out of the functional comparison of the partitions' pins.
+# The procs of scan.tcl must be loaded.
 proc stitch_top_segments {report_file} {
   set block [ord::get_db_block]
   set core_flops {}
@@ -79,19 +94,48 @@ proc stitch_top_segments {report_file} {
   # Chains 0 to 3
   set core_flops [lsort -integer -index 0 $core_flops]
   set total [llength $core_flops]
-  set link_entry [$block findInst u_link0]
+  set link_exit [$block findInst u_link3]
   for {set chain 0} {$chain < 4} {incr chain} {
     set band {}
     foreach item [lrange $core_flops [expr {$chain * $total / 4}] [expr {($chain + 1) * $total / 4 - 1}]] {
       lappend band [lindex $item 1]
     }
-    set entry [$link_entry findITerm "scan_in\[$chain\]"]
-    set port_net [$entry getNet]
+    # Timing-driven placement may have buffered the partition's scan_out to
+    # the port. Those buffers go, and the lockup latch drives the port's net.
+    set exit [$link_exit findITerm "scan_out\[$chain\]"]
+    set first [$exit getNet]
+    set net $first
+    set removed 0
+    while {[llength [$net getBTerms]] == 0} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+      if {$buffer eq "NULL" || ![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+        error "u_link3/scan_out\[$chain\] reaches its port through more than buffers"
+      }
+      set next [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne $first} {
+        odb::dbNet_destroy $net
+      }
+      set net $next
+      incr removed
+    }
+    set port_net $net
+    $exit disconnect
+    if {$first ne $port_net} {
+      odb::dbNet_destroy $first
+    }
     set segment_net [odb::dbNet_create $block "scan_segment_$chain"]
-    $entry disconnect
-    $entry connect $segment_net
-    stitch_segment $band $port_net $segment_net core_$chain
-    puts $report "chain $chain: [llength $band] clk flops, scan_in\[$chain\] to u_link0/scan_in\[$chain\]"
+    $exit connect $segment_net
+    stitch_segment $band $segment_net $port_net core_$chain
+    place_beside_port [$block findInst scan_lockup_core_$chain] [$block findBTerm "scan_out\[$chain\]"]
+    place_beside_port [$block findInst scan_lockup_tie_core_$chain] [$block findBTerm "scan_out\[$chain\]"]
+    puts $report "chain $chain: [llength $band] clk flops, u_link3/scan_out\[$chain\] to scan_out\[$chain\] ($removed placement buffers removed)"
   }
   close $report
 }
