@@ -39,4 +39,9 @@ puts "Buffered [buffer_slow_macro_inputs 0.45 sg13g2_buf_4] SRAM inputs."
 puts "Repaired [repair_capacitance_violators {slow typ fast} 0.2 sg13g2_buf_4] drivers over their capacitance limit."
 repair_timing -setup_margin 0.15 -hold_margin 0.03 -repair_tns 100 -verbose
 
+# What repair_timing left on failing paths behind gates with slow edges gets
+# a buffer beside the gate. The driver's extracted wire stays on it until the
+# net is routed again, so the effect shows only in the next round.
+puts "Buffered [buffer_slow_drivers 0.8 sg13g2_buf_4 200] slow drivers on failing paths."
+
 finish_eco_round $before

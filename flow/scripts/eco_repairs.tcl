@@ -121,7 +121,7 @@ proc buffer_slow_macro_inputs {limit buffer_cell} {
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       if {[get_property $pin slew_max] > $limit} {
         insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-          -buffer_name macro_input_buffer_$count -net_name macro_input_$count \
+          -buffer_name $::env(ECO_TO)_macro_input_buffer_$count -net_name $::env(ECO_TO)_macro_input_$count \
           -location [beside_pin $inst $iterm 12]
         incr count
       }
@@ -208,7 +208,7 @@ proc repair_capacitance_violators {corners margin buffer_cell} {
           }
         }
         insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
-          -buffer_name macro_output_buffer_$repaired -net_name macro_output_$repaired \
+          -buffer_name $::env(ECO_TO)_macro_output_buffer_$repaired -net_name $::env(ECO_TO)_macro_output_$repaired \
           -location [beside_pin $inst $iterm 8]
         puts [format "%s: %.1f fF against %.1f fF, buffered at the pin" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}]]
       } else {
@@ -224,6 +224,49 @@ proc repair_capacitance_violators {corners margin buffer_cell} {
     }
   }
   return $repaired
+}
+
+# SLOW DRIVERS
+# A gate on a failing setup path that drives its routed wire with an output
+# slew over SLEW_LIMIT gets a buffer beside it that takes all its loads.
+# repair_timing could neither rebuffer these nets (RSZ-0075) nor upsize an
+# o21ai_1, the kit's only o21ai. Returns the number of buffers.
+proc buffer_slow_drivers {slew_limit buffer_cell paths} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done {}
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count $paths -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] ne "output" || [dict exists $done $name]} {
+        continue
+      }
+      dict set done $name 1
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      set net [[$inst findITerm [file tail $name]] getNet]
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      lassign [$inst getLocation] x y
+      set prefix $::env(ECO_TO)_slow_driver
+      insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+        -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_$count \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      puts [format "%s: slew %.2f ns, buffered" $name [get_property $pin slew_max]]
+      incr count
+    }
+  }
+  return $count
 }
 
 # The worst setup slack through a macro's outputs that match PATTERN.
