@@ -87,7 +87,16 @@ $(LINK_DIR)/eco2.odb: $(LINK_DIR)/eco2.sig
 	$(call run_stage,$(LINK_CONFIG),flow/scripts/extract.tcl,$(LINK_DIR),ECO_FROM=eco,extract2)
 	$(call run_stage,$(LINK_CONFIG),flow/corr_link/eco.tcl,$(LINK_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
-$(LINK_DIR)/final.sig: $(LINK_DIR)/eco2.odb FORCE
+# The last round repairs only design rules, after the hold repair of the
+# second.
+$(LINK_DIR)/eco3.sig: $(LINK_DIR)/eco2.odb FORCE
+	$(call signature,$(LINK_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/scripts/eco_final.tcl $<)
+
+$(LINK_DIR)/eco3.odb: $(LINK_DIR)/eco3.sig
+	$(call run_stage,$(LINK_CONFIG),flow/scripts/extract.tcl,$(LINK_DIR),ECO_FROM=eco2,extract3)
+	$(call run_stage,$(LINK_CONFIG),flow/scripts/eco_final.tcl,$(LINK_DIR),ECO_FROM=eco2 ECO_TO=eco3,eco3)
+
+$(LINK_DIR)/final.sig: $(LINK_DIR)/eco3.odb FORCE
 	$(call signature,$(LINK_COMMON) flow/corr_link/finish.tcl $<)
 
 $(LINK_DIR)/final/final.odb: $(LINK_DIR)/final.sig
