@@ -101,6 +101,18 @@ proc beside_pin {inst iterm gap} {
   return [list [expr {[$box xMin] / double($dbu)}] $y]
 }
 
+# The timer's pins of a net's loads. The database's names are looked up
+# whole, since it escapes the brackets of generate blocks.
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
 # SRAM INPUTS
 # The SRAM views give their inputs no transition limit, so repair_design
 # leaves them alone, while sign-off holds them to the range of the SRAM's
@@ -195,18 +207,18 @@ proc repair_capacitance_violators {corners margin buffer_cell} {
         continue
       }
       dict set seen $pin_name 1
-      set pin [get_pins $pin_name]
-      set inst_name [get_name [get_cells -of_objects $pin]]
-      set inst [$block findInst $inst_name]
+      # Objects are taken from the timer, since the database escapes the
+      # brackets of generate blocks in instance names.
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        puts "$pin_name: a port, left to its buffer"
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$inst getMaster] isBlock]} {
-        set iterm [$inst findITerm [file tail $pin_name]]
-        set loads {}
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-          }
-        }
+        set loads [load_pins [$iterm getNet]]
         insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
           -buffer_name $::env(ECO_TO)_macro_output_buffer_$repaired -net_name $::env(ECO_TO)_macro_output_$repaired \
           -location [beside_pin $inst $iterm 8]
@@ -217,7 +229,7 @@ proc repair_capacitance_violators {corners margin buffer_cell} {
           puts "$pin_name: no stronger cell than $master"
           continue
         }
-        replace_cell $inst_name $stronger
+        replace_cell [get_cells -of_objects $pin] $stronger
         puts [format "%s: %.1f fF against %.1f fF, %s replaced by %s" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}] $master $stronger]
       }
       incr repaired
@@ -243,20 +255,16 @@ proc buffer_slow_drivers {slew_limit buffer_cell paths} {
         continue
       }
       dict set done $name 1
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $slew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $slew_limit} {
         continue
       }
-      set net [[$inst findITerm [file tail $name]] getNet]
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
       if {[$net getSigType] ne "SIGNAL"} {
         continue
       }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
+      set loads [load_pins $net]
       lassign [$inst getLocation] x y
       set prefix $::env(ECO_TO)_slow_driver
       insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
@@ -272,8 +280,11 @@ proc buffer_slow_drivers {slew_limit buffer_cell paths} {
 # The worst setup slack through a macro's outputs that match PATTERN.
 proc worst_output_slack {inst pattern} {
   set worst 1e30
-  foreach pin [get_pins [$inst getName]/$pattern] {
-    set slack [get_property $pin slack_max]
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
