@@ -119,7 +119,7 @@ behind each figure (``workload`` for peak, ``idle`` for idle).
 Outline and pins
 ----------------
 
-The outline is 2,247.4 um wide by 2,744.3 um high. Sample, APB and test
+The outline is 2,248.3 um wide by 2,751.8 um high. Sample, APB and test
 pins are on the west edge at the height of the spine, and the residual pins
 are on the east edge. The partition side, and with it the outline, is
 corrected once after the first full pass, so the final figures come with the

@@ -567,14 +567,18 @@ The design is full scan. Partition chain k joins chain k of the top.
      - contents
    * - 0 to 3
      - ``clk``
-     - top segment k, then chain k of every partition
+     - chain k of every partition, then top segment k
    * - 4
      - ``apb_clk``
      - the ``apb_clk`` registers
 
 A lockup latch is placed at each partition boundary of a chain, to avoid a
 hold race between the top's clock tree and the partition's own tree in shift.
-No chain ends on a synchronizer's first stage.
+No chain ends on a synchronizer's first stage. The top segment comes last, so
+that every partition input keeps the RTL's wiring (``scan_in`` of
+``u_link0`` from the port, each other partition's from the one before) and
+sign-off's comparison of the partitions' pins in functional mode sees no
+inserted logic.
 
 Power intent
 ------------
@@ -612,7 +616,7 @@ BIST engines are gated. The delay lines keep running, so the residual delay
 does not change with the link state.
 
 Supply comes from the core ring on TopMetal2 through five taps per rail.
-On the 2,744 um die derived below they sit on the TopMetal2 straps nearest
+On the 2,752 um die derived below they sit on the TopMetal2 straps nearest
 these heights:
 
 .. list-table::
@@ -623,10 +627,10 @@ these heights:
      - height (um)
    * - west
      - 1/4, 1/2, 3/4
-     - 686, 1,372, 2,058
+     - 688, 1,376, 2,064
    * - east
      - 1/3, 2/3
-     - 915, 1,830
+     - 917, 1,835
 
 Floorplan
 ---------
@@ -645,8 +649,10 @@ synthesized area with a factor of 1.32:
 
 The plan's estimate of 17,000 cells at 20 taps gave a side of about
 1,000 um. The first synthesis at 12 taps gave about 344,000 um2 of cells, so
-the core is 1,052.6 x 1,050.8 um and the die 1,072.8 x 1,074.8 um. The side
-is corrected once more, from the growth measured in the first full pass.
+the core was 1,052.6 x 1,050.8 um and the die 1,072.8 x 1,074.8 um. The
+synthesis of RTL 397cea7 is 43 cells larger, and the die is now
+1,073.3 x 1,074.8 um. The side is corrected once more, from the growth
+measured in the first full pass.
 
 - The two SRAMs form a band along the south edge, the code memory outermost
   and the dump memory inboard. Both have their pins facing north, and a
@@ -708,13 +714,19 @@ placed at 49.7%.
      - sum
      - um
    * - width
-     - 36 + 1,072.8 + 29.8 + 1,072.8 + 36
-     - 2,247.4
+     - 36 + 1,073.3 + 29.8 + 1,073.3 + 36
+     - 2,248.3
    * - height
-     - 37.8 + 1,077.3 + 514.1 + 1,077.3 + 37.8
-     - 2,744.3
+     - 37.8 + 1,074.8 + 6.3 + 514.1 + 3.8 + 1,074.8 + 2.5 + 37.8
+     - 2,751.8
 
-The partitions' heights are rounded up to whole rows and the channel down to
+The spine starts on the row grid at least one row above the lower
+partitions (6.3 um) and the upper partitions start one row above the spine
+(3.8 um). The spine's outer Metal1 rails are centred on its edges: on a
+partition's edge the last rail shorted VDD to the partition's Metal1
+obstruction, and 2.5 um from the lower partitions the first rail got no via
+stacks, because the TopMetal1 straps keep their spacing from the partitions'
+obstruction. The core is rounded up to whole rows and the channel down to
 the site grid. The die is 6.2 mm2, 1.22 times as high as it is wide. The sample, APB and test pins
 are on the west edge at the spine and the residual on the east edge. Top
 signals use layers up to TopMetal1, and TopMetal2 carries power only.

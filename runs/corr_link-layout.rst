@@ -178,8 +178,10 @@ reroute made the read paths longer, and six outputs came out over 300 fF.
 The gate simulation fails on the synthesized netlist as well, and only from
 some initial register values, so it does not come from the layout.
 
-Open items
-----------
+Open items of the first pass
+----------------------------
+
+These were the open items of the first pass; the rebuild below closes them.
 
 The final database misses setup by 0.160 ns at the slow corner, on link bus
 read registers and code word registers fed by the code SRAM:
@@ -206,3 +208,107 @@ No whole sign-off run of the second ECO's database was finished at the time
 of writing, and the gate simulation was not run on it. The views for the top
 were first written from the clock tree database and then from the final one.
 They use the flow's extraction, scaled by corner as sign-off scales it.
+
+Rebuild at RTL 397cea7
+----------------------
+
+Commit 397cea7 changed only assertions, but the synthesized netlist is not
+the same (ABC maps the renumbered design differently; 43 more cells in the
+partition), so every stage was run again from synthesis with ``make
+link-views`` at 8 threads. The flow to the routed database is unchanged;
+the ECO became three rounds on extracted parasitics (``eco.tcl`` twice,
+then ``flow/scripts/eco_final.tcl``), each in a session of its own after a
+separate extraction, scaled by corner as sign-off scales it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - utilization
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placed, ideal clock
+     - 27,456
+     - 48.5%
+     - -0.166 ns
+     - -0.574 ns
+     - -0.257 ns
+   * - clock tree and repair
+     - 28,225
+     - 51.1%
+     - +0.050 ns
+     - 0
+     - +0.028 ns
+   * - global route
+     -
+     -
+     - -0.64 ns
+     - -33.04 ns
+     - -0.06 ns
+   * - global route, repaired
+     -
+     -
+     - -0.10 ns
+     - -0.43 ns
+     - -0.16 ns
+   * - routed, extracted (before the first ECO round)
+     -
+     -
+     - -1.57 ns
+     - -2.36 ns
+     - -0.05 ns
+   * - after the first round, extracted
+     -
+     -
+     - +0.11 ns
+     - 0
+     - -0.00 ns
+   * - after the second round, extracted
+     -
+     -
+     - +0.17 ns
+     - 0
+     - +0.03 ns
+   * - after the last round, final
+     - 28,682
+     - 51.5%
+     - +0.173 ns
+     - 0
+     - +0.029 ns
+
+Global routing had no overflow (Metal2 50.2%, Metal3 42.6%, Metal4 18.8%,
+Metal5 8.9%). Every detailed route ended with 0 violations.
+
+The first rebuild, with one ECO round, ended at -0.268 ns. Its worst paths
+were two the first round had not settled:
+
+::
+
+   5.48   7.24 ^ u_code_mem/u_ram/g_256x64.u_ram/A_DOUT[50]
+   1.10   8.71 ^ u_regen/u_replay_code/_1602_/Y (sg13g2_o21ai_1, 0.09 pF)
+   -0.27   slack (VIOLATED)   u_regen/u_replay_code/word_0[50]$_DFFE_PP_/D
+
+   1.84   6.98 v u_regen/u_replay_code/_1502_/Y (sg13g2_nand3_1, 0.17 pF)
+   -0.12   slack (VIOLATED)   u_regen/replay_chips[0]$_DFFE_PP_/D
+
+repair_timing could neither upsize ``o21ai_1`` (the kit has no other size)
+nor rebuffer the net (RSZ-0075). The rounds now end with a buffer beside
+each gate on a failing path whose output edge is slower than 0.8 ns, taking
+all its loads; its effect shows in the next round's extraction. The first
+round also gives the code SRAM, whose reads missed setup, a clock buffer of
+its own beside its pins, fed two levels above its branch of the tree (the
+branch had 288 fF and a 0.38 ns edge at the SRAM), which clocks it 0.3 ns
+earlier; its inputs had 1.7 ns of setup to spare.
+
+The second round's hold repair put delay cells on four code-SRAM data
+inputs, with edges up to 1.33 ns against the 0.595 ns range of the SRAM's
+tables, and one ``a221oi_1`` in the replay code generator drove its routed
+net at 2.89 ns against the 2.51 ns limit, which repair_design reported and
+did not repair. The last round touches design rules only: a buffer in front
+of each SRAM input slower than 0.45 ns (5), a buffer beside each driver of a
+net over the slew limit (1), repair_design and capacitance by name (0), and
+no setup repair. It rerouted 28 nets.
+
+Sign-off of the rebuild: see ``runs/runs.rst`` and ``runs/signoff.csv``.

@@ -82,10 +82,22 @@ the tool's lines, the diagnosis and the fix.
      - 2 supply shorts; deck not run
      - 425,060
 
-The whole sign-off run of ``corr_link`` (``signoff run signoff/corr_link.toml
---record``) ended with slack and electrical open and every other check
-passed, DRC and LVS included. Its figures are in ``signoff.csv``. It was run
-on the RTL of commit 397cea7, whose only change from 09d1fd9 is in
-assertions, on the database built from 09d1fd9.
+   * - corr_link, rebuild to GDS, three ECO rounds (``corr_link-layout.rst``)
+     - 397cea7
+     - GDS, whole sign-off run: ``SIGNOFF PASS``
+     - +0.173 ns
+     - 0
+     - +0.037 ns (sign-off; flow +0.029 ns)
+     - 0
+     - 0 (router, KLayout main and extra rules)
+     - 426,406
 
-The top's whole sign-off run has not been made yet.
+The first whole sign-off run of ``corr_link`` (on the database built from
+09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
+rebuild from the synthesis of 397cea7 passed every check of ``signoff run
+signoff/corr_link.toml --record`` (28 passed; frozen, rebuilt, levels, goals,
+faults and record not applicable), which wrote the figures in
+``signoff.csv``: setup +0.173 ns, hold +0.037 ns, 32.3 mW in the workload,
+1.29 m of wire. The kit's density rules were not run (the configuration does
+not ask for them; the partition has fill cells and no metal fill).
+
