@@ -191,8 +191,8 @@ and most of its Metal4 markers from the first pass on, and converged:
 Antenna repair on the routed wires then found 23 nets over the ratio and
 added 45 diodes, which costs another detailed route.
 
-What is open
-------------
+What was open after the first route
+-----------------------------------
 
 - The detailed route after the last diodes, fill, the final database and the
   GDS were still running when this record was written (``make signoff-top``,
@@ -257,3 +257,117 @@ where the spine's last Metal1 rail ends against the mirrored partitions'
 Metal1 obstruction; the spine's rows must stop one row short of the upper
 partitions. These are listed in the pending file. Power, IR drop, DRC, LVS,
 gate simulation, equivalence and the own checks on final data were not run.
+
+Rebuild at RTL 397cea7
+----------------------
+
+The partition was rebuilt first (``runs/corr_link-layout.rst``), and the
+top was run again from synthesis with the partition's final views, through
+``make top-final`` at 8 threads. Changes against the first pass, each from
+a finding of the partial sign-off run or of a trial run:
+
+- Floorplan: the spine starts on the row grid at least one row above the
+  lower partitions (6.3 um) and the upper partitions one row above the spine
+  (3.8 um). The first pass had two VDD shorts where the spine's last rail
+  touched the upper partitions' Metal1 obstruction, and a trial sign-off run
+  found 1.63% IR drop on VDD, all of it on the spine's first rail: 2.5 um
+  from the lower partitions it got 1 via stack instead of 29, since the
+  TopMetal1 straps keep their spacing from the partitions' obstruction. With
+  the gaps every outer rail of the grid stage has 28 stacks. The die is
+  2,248.3 x 2,751.8 um.
+- Scan: chains 0 to 3 run through the four partitions first and then the top
+  segment, ending on the top's lockup latch, which stands beside its
+  ``scan_out`` port. With the top segment first, the inserted chain drove
+  ``u_link0/scan_in``, and sign-off's equivalence and RTL checks failed on
+  those four partition pins (they compare partition pins in functional mode
+  and accept rewiring only at ports). Timing-driven placement had buffered
+  ``u_link3/scan_out`` to the port; those buffers are removed when the
+  chain is stitched.
+- Estimates: sign-off times the slow corner with 12% more wire capacitance
+  and the fast corner with 12% less. The flow's estimates now do the same
+  (``flow/scripts/corner_rc.tcl``). In the first pass the flow's final report
+  read -0.29 ns on the register file's read mux where sign-off read
+  -0.773 ns; the same path timed on sign-off's SPEF in the flow's timer gave
+  -0.773 ns, and on the flow's unscaled SPEF -0.213 ns.
+- Clock tree: the root of apb_clk drove 16 leaf buffers against the fanout
+  limit of 8. A clock buffer over the limit has its sinks split by position
+  behind new buffers of its own master (one net, two buffers).
+- ECO: three rounds on extracted parasitics, as in the partition, the last
+  one for design rules only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placed, ideal clock
+     - 21,207
+     - -0.176 ns
+     - -1.69 ns
+     - -0.478 ns
+   * - clock tree and repair
+     - 22,880
+     - -0.294 ns
+     - -4.12 ns
+     - +0.016 ns
+   * - global route
+     -
+     - -1.09 ns
+     - -62.65 ns
+     - -0.11 ns
+   * - global route, repaired
+     -
+     - -0.01 ns
+     - -0.02 ns
+     - +0.03 ns
+   * - routed, extracted (before the first ECO round)
+     -
+     - -0.67 ns
+     - -21.89 ns
+     - -0.01 ns
+   * - after the first round, extracted
+     -
+     - -0.14 ns
+     - -0.32 ns
+     - +0.02 ns
+   * - after the second round, extracted
+     -
+     - -0.10 ns
+     - -0.67 ns
+     - +0.03 ns
+   * - after the last round, final
+     - 23,916
+     - -0.100 ns
+     - -0.688 ns
+     - +0.031 ns
+
+Global routing had no overflow (Metal2 23.7%, Metal3 33.4%, Metal4 7.9%,
+Metal5 19.5%, TopMetal1 10.2%). The first detailed route converged in
+passes of 10,430, 3,533 and 3,206 violations to 0, and every later route
+(antenna repair, three ECO rounds) ended with 0. 826 diodes stand beside the
+partitions' pins and 47 more came from antenna repair. The ECO rounds
+rerouted 759, 202 and 132 nets; the first round buffered 13 delay-line
+inputs and two delay-line outputs over 64 fF, the second 2 inputs, and the
+last 5 SRAM inputs and 2 nets over the slew limit in the loop engine.
+
+The first round's reroute left the delay line 2 read into the BIST engine
+(``A_DOUT[7]`` to ``u_mbist/g_line[2].u_march/group_bad[0]``) at -0.14 ns,
+which the second round repaired. The second round's reroute made the
+register file's write decode longer:
+
+::
+
+   0.48   3.91 ^ u_regs/u_file/_3839_/Y (sg13g2_nor2_2)
+   ...
+   1.12   7.61 ^ u_regs/u_file/_4454_/Y (sg13g2_nor2_2, 0.21 pF)
+   1.26   8.87 v u_regs/u_file/_4811_/Y (sg13g2_nand2_2, 0.14 pF)
+   -0.10   slack (VIOLATED)   u_regs/u_file/car_gain_q[124]$_DFFE_PN0P_/D
+
+The last round repairs design rules only, so this stays. Another timing
+round before the last one should take it; it has not been run.
+repair_timing could not rebuffer ``_4454_`` and ``_4811_``
+(RSZ-0075) in either round; both drive their routed wires at edges over
+0.8 ns, so the slow-driver buffers of a further round would take them.

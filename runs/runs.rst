@@ -92,6 +92,16 @@ the tool's lines, the diagnosis and the fix.
      - 0 (router, KLayout main and extra rules)
      - 426,406
 
+   * - dinard_corr, rebuild to GDS, three ECO rounds (``dinard_corr-layout.rst``)
+     - 397cea7
+     - GDS, whole sign-off run: ``SIGNOFF OPEN`` (slack, clocks)
+     - -0.0996 ns
+     - -0.688 ns
+     - +0.0295 ns
+     - 0
+     - 0 (router, KLayout main rules)
+     - 418,606
+
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
 rebuild from the synthesis of 397cea7 passed every check of ``signoff run
@@ -101,3 +111,15 @@ faults and record not applicable), which wrote the figures in
 1.29 m of wire. The kit's density rules were not run (the configuration does
 not ask for them; the partition has fill cells and no metal fill).
 
+
+The top's rebuild had two whole runs of ``signoff run signoff/dinard_corr.toml
+--record`` on the same final database. The first ended ``SIGNOFF FAIL``: a
+pending row for a fanout miss that the flow's check had found was stale
+(sign-off does not count antenna diodes as fanout), and the clock slew at
+one scan lockup latch was not yet listed. With the pending file corrected,
+the second ended ``SIGNOFF OPEN`` (28 passed; slack and clocks open): setup
+-0.0996 ns on 10 of 6,968 endpoints, hold +0.0295 ns, IR drop 0.556% on VDD
+and 0.59% on VSS against the top's 1.0%, 157.5 mW in the workload with the
+four partitions at 32.34 mW each, DRC (main rules) and LVS clean with the
+partitions taken from their own run, equivalence and the RTL match passed.
+Its figures are in ``signoff.csv``.

@@ -17,32 +17,36 @@ The picture is the top level as streamed to GDS: four partitions in two rows
 around the spine, the upper row mirrored, and the four delay lines in chain
 order along the spine.
 
-**Status: not signed off.** The partition's whole sign-off run is open on
-setup slack and output capacitance. The top is routed and streamed to GDS,
-but has had no whole sign-off run yet. Every miss stands in
-`signoff/pending`.
+**Status: not signed off.** The partition `corr_link` is signed off: its
+whole sign-off run ends `SIGNOFF PASS`. The top `dinard_corr` is routed and
+streamed to GDS, and its whole sign-off run ends `SIGNOFF OPEN`: it misses
+setup by 0.100 ns on 10 register-file endpoints and the clock slew limit
+at one scan lockup latch; every other check passes, DRC, LVS and IR drop
+included. Every miss stands in `signoff/pending` with its cause.
 
 ## Targets
 
 Each figure names the run behind it; the runs and their records are in
-`runs/` (`runs/runs.rst`).
+`runs/` (`runs/runs.rst`). "Partition run" is the whole sign-off run of
+`corr_link` and "top run" the whole sign-off run of `dinard_corr`, both on
+the rebuild of RTL 397cea7; their figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 4 cycles per sample, no sample lost | 4.0, 0 lost | bench `workload` in the partition's whole sign-off run, RTL 397cea7 |
-| partition setup, slow corner, 133 MHz | slack at least 0 | -0.160 ns on 13 endpoints | partition whole sign-off run |
-| partition hold, fast corner | slack at least 0 | +0.040 ns | partition whole sign-off run |
-| top setup, slow corner | slack at least 0 | -0.773 ns on 54 endpoints (sign-off's extraction; the flow read -0.286 ns) | partial sign-off run of the routed top |
-| top hold | slack at least 0 | -0.183 ns on the BIST address of delay line 3 | partial sign-off run of the routed top |
-| partition cells | about 17,000 (ceiling 34,000) | 28,516 placed at 12 taps | partition whole sign-off run, `runs/trial-synthesis.rst` |
-| top cells | about 13,000 (ceiling 26,000) | 24,615 routed | `runs/dinard_corr-layout.rst` |
-| partition utilization | 54%, square | 51.5%, 1,072.8 x 1,074.8 um | partition whole sign-off run |
-| partition DRC and LVS | clean | clean | partition whole sign-off run |
-| IR drop, partition | 0.6% at peak | 0.077%, fed over its own supply pins | partition whole sign-off run |
-| IR drop, both levels | 2% at 1.25 x peak | not measured: the top has no whole run | |
-| current density | under 70% of the DC limit at 1.25 x peak | 21.9% in the partition fed over its own pins; the top not measured | `scripts/current_density.py` on the partition's run |
-| idle standard-cell power | at most 15% of full load | not measured | |
-| top outline | 2:1 | 1.22 (2,247 x 2,744 um) | unmet, see below |
+| throughput | 4 cycles per sample, no sample lost | 4.0, 0 lost | bench `workload` in the partition run |
+| partition setup, slow corner, 133 MHz | slack at least 0 | +0.173 ns | partition run |
+| partition hold | slack at least 0 | +0.037 ns | partition run |
+| top setup, slow corner | slack at least 0 | -0.100 ns on 10 of 6,968 endpoints (register file write decode) | top run |
+| top hold | slack at least 0 | +0.030 ns | top run |
+| partition cells | about 17,000 (ceiling 34,000) | 28,682 placed at 12 taps | partition run, `runs/trial-synthesis.rst` |
+| top cells | about 13,000 (ceiling 26,000) | 23,916 placed, partitions not counted | top run |
+| partition utilization | 54%, square | 51.5%, 1,073.3 x 1,074.8 um | partition run |
+| DRC and LVS | clean | partition clean (main and extra rules); top clean (main rules, the partitions by their own run) | partition run, top run |
+| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | top 0.556% (VDD) and 0.59% (VSS) against its 1.0%, fed at the five taps per rail; partition within its 0.6% |  partition run, top run, `scripts/ir_share.py` |
+| current density | under 70% of the DC limit at 1.25 x peak | partition 17.4%; top TOP_DENSITY | `scripts/current_density.py` on each run |
+| idle standard-cell power | at most 15% of full load | TOP_IDLE | `scripts/idle_power.py` on both runs |
+| power in the workload | | partition 32.3 mW; top 157.5 mW, the four partitions included | partition run, top run |
+| top outline | 2:1 | 1.22 (2,248.3 x 2,751.8 um) | unmet, see below |
 | channels between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan_top.tcl` |
 
 ## RTL freeze
@@ -50,30 +54,37 @@ Each figure names the run behind it; the runs and their records are in
 The RTL is frozen at commit 09d1fd9 (see the plan's RTL freeze section). Later
 RTL changes need a reason from a report, a review or a failing test. One has
 followed: commit 397cea7 lets four assertions wait for the reset, because
-gate simulation from random register values failed every run.
+gate simulation from random register values failed every run. Its synthesis
+differs from that of 09d1fd9 (ABC maps the renumbered design differently),
+so both levels were rebuilt from it; the layouts in `runs/` are of 397cea7.
 
 ## Verification
 
 | check | result | run |
 |---|---|---|
-| bench, 12 runs against the reference model | all pass at both levels | CI, RTL 397cea7 |
-| coverage, lines and branches | partition 100% and 99.7%, top 99.8% and 99.5% | CI and the partition's whole run |
-| mutants | partition 27 of 30 and 18 of 20, top 30 of 30 and 17 of 20 | `doc/verification.rst` |
-| gate simulation, partition | 24 of 24 runs on the synthesized and final netlists | partition whole sign-off run |
-| scan shift, partition final netlist | 4 chains, 2,667 of 2,667 flops | `scripts/check_scan.py` |
+| bench, 12 runs against the reference model | all pass at both levels | partition run, top run, CI |
+| coverage, lines and branches | partition 100% and 99.7%, top 99.8% and 99.3% | partition run, top run, CI |
+| mutants | partition 27 of 30 and 18 of 20, top 29 of 30 and 17 of 20 (survivors in `doc/verification.rst`) | partition run, top run |
+| gate simulation | 24 of 24 runs on the synthesized and final netlists of each level | partition run, top run |
+| equivalence and RTL match of the final netlists | pass at both levels | partition run, top run |
+| scan shift, final netlists | TOP_SCAN | `scripts/check_scan.py` |
+| flat timing across the hierarchy | TOP_FLAT | `scripts/flat_timing.tcl` |
+| four-state run, no unknown control output after reset | TOP_XPROP | `scripts/check_xprop.py` |
 
 ## Open items
 
-- The top level has no whole sign-off run. It is routed with no router
-  violations and streamed to GDS. A partial sign-off run (timing and layout
-  checks) finds setup -0.773 ns in the register file's read mux, hold
-  -0.183 ns on a delay line's BIST address, slew, capacitance and clock
-  fanout misses, and two supply shorts where the spine's last rail meets the
-  mirrored partitions. The whole run and the own checks
-  that need it (IR share, current density at the taps, idle power, flat
-  timing, scan shift through the top's chains) follow from `make signoff`.
-- Partition setup misses by 0.160 ns on the code SRAM's read path into the
-  link bus read registers, and six outputs exceed 300 fF at the slow corner.
+- Top setup misses by 0.100 ns on 10 endpoints of the register file's write
+  decode, whose nets the second ECO round's reroute made longer; the last
+  ECO round repairs design rules only. A further timing round ahead of the
+  last one has not been run.
+- Top clock slew: the last lockup latch of scan chain 2 stands beside its
+  `scan_out` port, far from the clock leaf of the segment's last flop, and
+  its clock pin sees 180.7 ps against 150 ps at the typical corner.
+- The top's DRC runs the kit's main rules only, as a release run does for a
+  design over 10,000 cells; the extra rules took over 80 minutes a deck on
+  this die. They run in full on the partition, which the top's GDS merges
+  four times. The kit's density rules are run at neither level: the blocks
+  have fill cells and no metal fill.
 - The 2:1 outline of the top cannot be met with square partitions in two rows
   of two around a horizontal spine: that arrangement is always taller than it
   is wide. We keep the compact outline that follows from the data flow.
