@@ -371,3 +371,62 @@ round before the last one should take it; it has not been run.
 repair_timing could not rebuffer ``_4454_`` and ``_4811_``
 (RSZ-0075) in either round; both drive their routed wires at edges over
 0.8 ns, so the slow-driver buffers of a further round would take them.
+
+Sign-off and own checks of the rebuild
+--------------------------------------
+
+``signoff run signoff/dinard_corr.toml --record`` on the final database
+(second of two runs, see ``runs.rst``):
+
+::
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.099647 ns, u_regs/u_file/addr[7] to
+              u_regs/u_file/car_gain_q[124]; 10 of 6968 endpoints miss, by 0.6876 ns in all
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 180.7 ps (at most 150), scan_lockup_core_2/GATE_N
+   PASS  drc, lvs, ir, power, equiv, rtl, gatesim, mutants, crossings, routing, electrical, levels, ...
+   SIGNOFF OPEN dinard_corr (not signed off): 28 passed; open: slack, clocks
+
+The DRC ran the kit's main rules (the configuration leaves the extra rules
+out, as a release run does at this size) with each partition taken as clean
+from its own run. IR drop is 0.556% on VDD and 0.59% on VSS against the
+top's 1.0%, with the worst points over ``u_link2``.
+
+The project's own checks, run on the final netlists, SPEF and IR results of
+both levels' runs (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - IR share (``scripts/ir_share.py``)
+     - pass: 0.846% at 1.25 x peak for both levels together, against 2%
+   * - four-state run (``scripts/check_xprop.py``)
+     - pass: no control output unknown after reset, on the RTL and on both
+       final netlists
+   * - current density (``scripts/current_density.py``)
+     - partition pass (17.4% of the DC limit at 1.25 x peak). Top fail: 7
+       VDD and 27 VSS current segments, at the TopVia2 arrays that join the
+       top's TopMetal2 straps to the partitions' TopMetal1 pins, lie on no
+       supply shape of the top's database, so the script cannot place them;
+       the worst segment it could place is at 25.9%
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - fail: setup -0.294 ns at the slow corner, TNS -6.40 ns, on the same
+       register-file write decode (``_4454_``, ``_4811_``); hold +0.014 ns.
+       The flat session reads that path 0.19 ns worse than sign-off's run,
+       whose cause was not found. The check now passes drivers whose nets
+       have no load (the three unread APB inputs, and one unconnected gate
+       output in each partition), which the first run had counted as
+       missing parasitics
+   * - scan shift (``scripts/check_scan.py``)
+     - partition pass (4 chains, 2,667 of 2,667 flops). Top fail: every one
+       of the five chains reads as 1 flop long, chain 4 too, whose apb_clk
+       segment did not change in the rebuild; the netlist's chains are
+       stitched as the flow's report says. The cause was not found; a 0.1 ns
+       clock-to-Q delay in the cell models changed nothing
+   * - floorplan rules on the final databases
+     - pass but utilization, which the checks count with fill cells on a
+       final database (partition 97%, spine 100%), and the partition's chain
+       trace, which stops at the port buffers of the first ECO round

@@ -39,14 +39,6 @@ def cell_models(scratch):
     script += "".join(f"read_liberty -lib {KIT}/sg13g2_sram/lib/{name}_typ_1p20V_25C.lib; " for name in SRAMS)
     script += f"write_verilog -noattr {cells}; write_verilog -noattr -blackboxes {shells}"
     run(["yosys", "-q", "-p", script], scratch / "cells.log", 120)
-    # Storage cells get 0.1 ns from their state to Q. With no delay, bits
-    # fell through every flop behind the top's clock tree in one edge, and
-    # each of the top's chains read as one flop long.
-    text = cells.read_text()
-    delayed, count = re.subn(r"^(\s*)assign Q = IQ;$", r"\1assign #0.1 Q = IQ;", text, flags=re.M)
-    if not count:
-        raise Unreadable(f"no storage cell output found in {cells}")
-    cells.write_text(delayed)
     return [cells, shells, PROJECT / "tests/own/clock_gates.v"]
 
 

@@ -63,15 +63,51 @@ if {$::env(TOP_SPEF) eq "none"} {
 foreach instance $partitions {
   read_parasitics -path $instance [need $::env(LINK_SPEF)]
 }
+# A driver whose net has no load has no wire to annotate: the APB inputs
+# that the design leaves unread, and gates whose outputs synthesis left
+# unconnected. Every other unannotated driver stops the check.
+proc has_load {name} {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  if {[get_ports -quiet $pattern] ne ""} {
+    set net [get_nets -quiet $pattern]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pattern]]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      return 1
+    }
+  }
+  return 0
+}
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   give_up "report_parasitic_annotation gave no count: $annotation"
 }
-puts "$unannotated drivers without parasitics"
-if {$unannotated > 0 && $::env(TOP_SPEF) ne "none"} {
-  give_up "$unannotated drivers have no parasitics"
+set loaded {}
+set unloaded 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+  set driver [string map {\\ {}} [string trim $line]]
+  if {$driver eq "" || [string match "Found *" $driver]} {
+    continue
+  }
+  if {[has_load $driver]} {
+    lappend loaded $driver
+  } else {
+    incr unloaded
+  }
+}
+if {$unloaded + [llength $loaded] != $unannotated} {
+  give_up "read [expr {$unloaded + [llength $loaded]}] of $unannotated unannotated drivers"
+}
+puts "$unannotated drivers without parasitics, $unloaded of them on nets with no load"
+if {[llength $loaded] > 0 && $::env(TOP_SPEF) ne "none"} {
+  give_up "[llength $loaded] drivers with loads have no parasitics, first [lindex $loaded 0]"
 }
 
 # CONSTRAINTS

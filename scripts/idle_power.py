@@ -48,7 +48,8 @@ def simulate(args, scratch):
     binary = scratch / "obj/bench"
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--trace", "--Mdir", str(scratch / "obj"), "-o", "bench",
-               str(cells), str(PROJECT / "tests/own/clock_gates.v"), *map(str, SRAM_MODELS),
+               str(cells), str(PROJECT / "tests/own/clock_gates.v"), str(PROJECT / "tb/sram_faults.sv"),
+               *map(str, SRAM_MODELS),
                str(args.top_netlist), str(args.link_netlist),
                str(PROJECT / "tb/dinard_corr_tb.sv"), str(PROJECT / "tests/own/vcd_dump.sv")]
     run(command, scratch / "build.log", 3600)

@@ -42,8 +42,8 @@ the rebuild of RTL 397cea7; their figures are in `runs/signoff.csv`.
 | top cells | about 13,000 (ceiling 26,000) | 23,916 placed, partitions not counted | top run |
 | partition utilization | 54%, square | 51.5%, 1,073.3 x 1,074.8 um | partition run |
 | DRC and LVS | clean | partition clean (main and extra rules); top clean (main rules, the partitions by their own run) | partition run, top run |
-| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | top 0.556% (VDD) and 0.59% (VSS) against its 1.0%, fed at the five taps per rail; partition within its 0.6% |  partition run, top run, `scripts/ir_share.py` |
-| current density | under 70% of the DC limit at 1.25 x peak | partition 17.4%; top TOP_DENSITY | `scripts/current_density.py` on each run |
+| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | top 0.556% (VDD) and 0.59% (VSS) fed at the five taps per rail, partition within its 0.6%; both levels 0.846% at 1.25 x peak against 2% | partition run, top run, `scripts/ir_share.py` |
+| current density | under 70% of the DC limit at 1.25 x peak | partition 17.4% (pass); top 25.9% where read, but the check fails: 34 current segments at the TopMetal2-to-partition vias lie on no supply shape of the top's database | `scripts/current_density.py` on each run |
 | idle standard-cell power | at most 15% of full load | TOP_IDLE | `scripts/idle_power.py` on both runs |
 | power in the workload | | partition 32.3 mW; top 157.5 mW, the four partitions included | partition run, top run |
 | top outline | 2:1 | 1.22 (2,248.3 x 2,751.8 um) | unmet, see below |
@@ -67,9 +67,10 @@ so both levels were rebuilt from it; the layouts in `runs/` are of 397cea7.
 | mutants | partition 27 of 30 and 18 of 20, top 29 of 30 and 17 of 20 (survivors in `doc/verification.rst`) | partition run, top run |
 | gate simulation | 24 of 24 runs on the synthesized and final netlists of each level | partition run, top run |
 | equivalence and RTL match of the final netlists | pass at both levels | partition run, top run |
-| scan shift, final netlists | TOP_SCAN | `scripts/check_scan.py` |
-| flat timing across the hierarchy | TOP_FLAT | `scripts/flat_timing.tcl` |
-| four-state run, no unknown control output after reset | TOP_XPROP | `scripts/check_xprop.py` |
+| scan shift, final netlists | partition: 4 chains, 2,667 of 2,667 flops (pass). Top: fails, every one of the 5 chains reads as 1 flop long, chain 4 (top flops only) too; cause not found | `scripts/check_scan.py` |
+| flat timing across the hierarchy, both final netlists with their SPEF | fails: setup -0.294 ns at the slow corner (TNS -6.40 ns) on the same register-file write decode that the top run reads at -0.100 ns; hold +0.014 ns | `scripts/flat_timing.tcl` |
+| four-state run, no unknown control output after reset | pass on the RTL and on both final netlists | `scripts/check_xprop.py` |
+| floorplan rules on the final databases | pass but utilization, which counts the fill cells on a final database (partition 97%, top's spine 100%); the partition's chain trace stops at the port buffers of the first ECO round | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` |
 
 ## Open items
 
