@@ -424,8 +424,11 @@ both levels' runs (``make own-checks``):
      - partition pass (4 chains, 2,667 of 2,667 flops). Top fail: every one
        of the five chains reads as 1 flop long, chain 4 too, whose apb_clk
        segment did not change in the rebuild; the netlist's chains are
-       stitched as the flow's report says. The cause was not found; a 0.1 ns
-       clock-to-Q delay in the cell models changed nothing
+       stitched as the flow's report says. The cause was not found. A trial
+       with a 0.1 ns clock-to-Q delay in the cell models gave the same
+       lengths, but Verilator warned that the generated cell models carry no
+       timescale, so that trial settles nothing; the check was left as it
+       was
    * - floorplan rules on the final databases
      - pass but utilization, which the checks count with fill cells on a
        final database (partition 97%, spine 100%), and the partition's chain

@@ -81,6 +81,13 @@ so both levels were rebuilt from it; the layouts in `runs/` are of 397cea7.
 - Top clock slew: the last lockup latch of scan chain 2 stands beside its
   `scan_out` port, far from the clock leaf of the segment's last flop, and
   its clock pin sees 180.7 ps against 150 ps at the typical corner.
+- Own checks that fail on the top's final data (details in
+  `runs/dinard_corr-layout.rst`): flat timing reads setup -0.294 ns on the
+  same register-file path; the scan-shift bench reads every top chain as one
+  flop long, cause not found; the current-density script cannot place 34
+  current segments at the vias between the top's straps and the partitions'
+  pins (25.9% where it can). The floorplan checks count fill cells as
+  utilization on a final database.
 - The top's DRC runs the kit's main rules only, as a release run does for a
   design over 10,000 cells; the extra rules took over 80 minutes a deck on
   this die. They run in full on the partition, which the top's GDS merges
