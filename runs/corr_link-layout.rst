@@ -311,4 +311,10 @@ of each SRAM input slower than 0.45 ns (5), a buffer beside each driver of a
 net over the slew limit (1), repair_design and capacitance by name (0), and
 no setup repair. It rerouted 28 nets.
 
+The three rounds were run a second time from the same routed database at
+8 threads, after their procedures had been changed to take instances from
+the timer (a change that the top needed and the partition's names do not
+exercise); the ECO databases of all three rounds came out byte-identical
+(md5 of ``eco.odb``, ``eco2.odb`` and ``eco3.odb``).
+
 Sign-off of the rebuild: see ``runs/runs.rst`` and ``runs/signoff.csv``.
