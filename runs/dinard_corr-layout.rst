@@ -390,7 +390,9 @@ Sign-off and own checks of the rebuild
 
 The DRC ran the kit's main rules (the configuration leaves the extra rules
 out, as a release run does at this size) with each partition taken as clean
-from its own run. IR drop is 0.556% on VDD and 0.59% on VSS against the
+from its own run. A separate ``--only drc`` run on the same GDS, through a
+copy of the configuration without that setting, ran the extra rules too and
+passed (3 of 3 items, 35 minutes). IR drop is 0.556% on VDD and 0.59% on VSS against the
 top's 1.0%, with the worst points over ``u_link2``.
 
 The project's own checks, run on the final netlists, SPEF and IR results of

@@ -88,10 +88,10 @@ so both levels were rebuilt from it; the layouts in `runs/` are of 397cea7.
   current segments at the vias between the top's straps and the partitions'
   pins (25.9% where it can). The floorplan checks count fill cells as
   utilization on a final database.
-- The top's DRC runs the kit's main rules only, as a release run does for a
-  design over 10,000 cells; the extra rules took over 80 minutes a deck on
-  this die. They run in full on the partition, which the top's GDS merges
-  four times. The kit's density rules are run at neither level: the blocks
+- The top's recorded DRC runs the kit's main rules only, as a release run
+  does for a design over 10,000 cells. A separate DRC-only run of the same
+  GDS with the extra rules passed as well (`runs/dinard_corr-layout.rst`);
+  the partition's own run includes them. The kit's density rules are run at neither level: the blocks
   have fill cells and no metal fill.
 - The 2:1 outline of the top cannot be met with square partitions in two rows
   of two around a horizontal spine: that arrangement is always taller than it
