@@ -431,6 +431,10 @@ both levels' runs (``make own-checks``):
        lengths, but Verilator warned that the generated cell models carry no
        timescale, so that trial settles nothing; the check was left as it
        was
+   * - idle power (``scripts/idle_power.py``)
+     - fail: standard cells of both levels, macros excluded, draw 29.8 mW in
+       the idle run against 155.3 mW in the workload, 19.2% against 15%;
+       not analysed further
    * - floorplan rules on the final databases
      - pass but utilization, which the checks count with fill cells on a
        final database (partition 97%, spine 100%), and the partition's chain

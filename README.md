@@ -44,7 +44,7 @@ the rebuild of RTL 397cea7; their figures are in `runs/signoff.csv`.
 | DRC and LVS | clean | partition clean (main and extra rules); top clean (main rules, the partitions by their own run) | partition run, top run |
 | IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | top 0.556% (VDD) and 0.59% (VSS) fed at the five taps per rail, partition within its 0.6%; both levels 0.846% at 1.25 x peak against 2% | partition run, top run, `scripts/ir_share.py` |
 | current density | under 70% of the DC limit at 1.25 x peak | partition 17.4% (pass); top 25.9% where read, but the check fails: 34 current segments at the TopMetal2-to-partition vias lie on no supply shape of the top's database | `scripts/current_density.py` on each run |
-| idle standard-cell power | at most 15% of full load | TOP_IDLE | `scripts/idle_power.py` on both runs |
+| idle standard-cell power | at most 15% of full load | 19.2% (29.8 mW idle against 155.3 mW in the workload, macros excluded): unmet | `scripts/idle_power.py` on both runs' final netlists |
 | power in the workload | | partition 32.3 mW; top 157.5 mW, the four partitions included | partition run, top run |
 | top outline | 2:1 | 1.22 (2,248.3 x 2,751.8 um) | unmet, see below |
 | channels between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan_top.tcl` |
@@ -88,6 +88,9 @@ so both levels were rebuilt from it; the layouts in `runs/` are of 397cea7.
   current segments at the vias between the top's straps and the partitions'
   pins (25.9% where it can). The floorplan checks count fill cells as
   utilization on a final database.
+- Idle standard-cell power is 19.2% of full load against 15%
+  (`scripts/idle_power.py`); the split of the idle power by clock tree and
+  logic has not been analysed.
 - The top's recorded DRC runs the kit's main rules only, as a release run
   does for a design over 10,000 cells. A separate DRC-only run of the same
   GDS with the extra rules passed as well (`runs/dinard_corr-layout.rst`);
