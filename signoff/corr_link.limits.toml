@@ -25,3 +25,12 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# OUTLINE
+# Square at 54% utilization: the final 426,406 um2 of cells (2% allowed for
+# closure) and 143,669 um2 of macros fill 54% of a 1,035 um core, and the
+# die adds the 20.7 and 24.0 um margins of the present floorplan.
+
+[[goal]]
+figure = "die_area_um2"
+max = 1120000

@@ -73,3 +73,12 @@ max = 4.0
 [[goal]]
 figure = "bench_samples_lost"
 max = 0
+
+# OUTLINE
+# Two rows of two partitions at 54% (1,055.8 x 1,059.1 um dies) with a 29.8 um
+# channel, the 514 um spine and the present edge margins:
+# 2,213.4 x 2,720.5 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6030000
