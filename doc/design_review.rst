@@ -143,3 +143,38 @@ targets do not allow to be fixed.
      - After BIST the block counter, pointers, buffers and release timers
        restart as after core reset, and the next sample is marked first.
      - bench ``bist`` (started mid-block)
+   * - G1
+     - A write to CAR_GAIN followed at once by a read of it. The write now
+       takes effect one cycle after its decode, from a registered strobe.
+     - medium
+     - None needed. The acknowledge, its fall and the next request each
+       pass a two-flop synchronizer, so the next decode comes at least three
+       core cycles later.
+     - bench ``access`` (write then read of every link register)
+   * - G2
+     - BIST started mid-block must restart the block counter and write
+       pointer of every stage, whose clock is now gated by the sample valid.
+     - high
+     - The input gate also opens on restart.
+     - bench ``bist`` (started mid-block)
+   * - G3
+     - A link disabled mid-block leaves its last regenerated sample in a
+       register whose clock no longer runs.
+     - medium
+     - The valid flag stays on the free clock and is cleared, and the
+       subtraction uses zero without it.
+     - bench ``relink``
+   * - G4
+     - Scan shift with every link disabled and no samples would stop at the
+       new gates.
+     - high
+     - Every new gate takes ``scan_en | test_mode`` as its test enable.
+     - scan shift of every chain on the final netlists
+   * - G5
+     - A loop engine request and a register file request for the same link
+       in one cycle. The bus capture registers load only on the gated edge
+       at the start of an access.
+     - medium
+     - The gate opens on the start, and the capture keeps the arbiter's
+       order (loop read, loop write, register file).
+     - bench ``loop`` and ``access``

@@ -615,6 +615,45 @@ At idle the partitions' root gates are closed and the loop engine and the
 BIST engines are gated. The delay lines keep running, so the residual delay
 does not change with the link state.
 
+The spine's registers that load only on an enable stand behind gates of
+their own, so at idle they are clocked only when they load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - opens on
+   * - ``u_regs.u_file.g_link[k].u_config_gate``
+     - link k's LOOP_CTRL, CAR_GAIN, CODE_GAIN, LOCK_THR and MEM_ADDR
+     - a registered write strobe of one of them, or a MEM_HI step
+   * - ``u_regs.u_file.g_link[k].u_high_gate``
+     - link k's held MEM_HI half
+     - the link bus response to a MEM_LO read
+   * - ``u_regs.u_file.g_link[k].u_bus_gate``
+     - link k's bus owner, ``lb_we``, ``lb_addr`` and ``lb_wdata``
+     - the start of a link bus access
+   * - ``g_stage[k].u_stage.u_input_gate``
+     - block position, write pointer and buffered sample
+     - a valid sample, or BIST restart
+   * - ``g_stage[k].u_stage.u_write_gate``
+     - delay line write data
+     - a buffered sample written to the SRAM
+   * - ``g_stage[k].u_stage.u_delayed_gate``
+     - delayed sample
+     - a delay line read
+   * - ``g_stage[k].u_stage.u_regen_gate``
+     - the link's regenerated sample
+     - ``rg_valid``, which a disabled link never raises
+   * - ``g_stage[k].u_stage.u_out_gate``
+     - stage output sample
+     - a valid delayed sample
+
+Local register writes take effect one cycle after their decode, from
+registered one-hot strobes, which also open the configuration gate. The
+handshake leaves at least three core cycles between the acknowledge of one
+access and the decode of the next, so the delay is never seen at the APB.
+
 Supply comes from the core ring on TopMetal2 through five taps per rail.
 On the 2,752 um die derived below they sit on the TopMetal2 straps nearest
 these heights:
@@ -753,3 +792,16 @@ in every run because four RTL assertions judged the design before its reset
 had acted. Each assertion now waits until the reset has been seen (the SRAM
 wrapper, which has no reset, for four idle cycles). Assertions do not
 synthesize, so the netlists keep their logic.
+
+A second change followed from the idle power report of the first complete
+build. Idle standard-cell power was 19.2% of full load against 15%, and the
+split by unit showed the spine's free-running registers and their clock tree
+as most of it: 25.2 of the 29.8 mW at idle, nearly the same as under the
+workload. The register file (888 flops, 4.95 mW in its own cells) and the
+four cancellation stages (235 flops and about 1.7 mW each) led. The spine's
+enable-loaded registers now stand behind the gates listed under power intent.
+The same report showed the slowest top path (setup -0.100 ns) in the
+register file's write decode, from the held address through the decode into
+the enables of 128 gain and threshold bits. Registered write strobes cut
+that path and open the configuration gates. Both changes are entered in the
+design review as G1 to G5.

@@ -2,6 +2,7 @@
 module apb_regs (
   input              clk,
   input              rst_n,
+  input              test_en,
   input              apb_clk,
   input              apb_rst_n,
   input              core_alarm_n,   // asynchronous core reset, for the APB side
@@ -136,6 +137,7 @@ module apb_regs (
   reg_file u_file (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .req(req_core),
     .req_addr(hold_addr),
     .req_wdata(hold_wdata),

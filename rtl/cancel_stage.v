@@ -2,6 +2,7 @@
 module cancel_stage (
   input             clk,
   input             rst_n,
+  input             test_en,
   input             restart,       // BIST runs
   input             mem_en,
   input             in_valid,
@@ -35,39 +36,38 @@ module cancel_stage (
 
   // BLOCK POSITION
   reg  [7:0] count;
+  reg  [7:0] buffer_addr;
+  reg [31:0] buffer_data;
+  reg  [7:0] write_addr;
   wire [7:0] position = in_first ? 8'd0 : count;
   wire       last = in_valid && (position == LAST_POSITION);
+  wire       input_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // SAMPLE CAPTURE
+  clk_gate u_input_gate (
+    .clk(clk),
+    .en(in_valid || restart),
+    .test_en(test_en),
+    .gclk(input_clk)
+  );
+
+  always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 8'd0;
-    end else if (restart) begin
-      count <= 8'd0;
-    end else if (in_valid) begin
-      count <= position + 8'd1;
-    end
-  end
-
-  // WRITE BUFFER
-  reg [7:0]  buffer_addr;
-  reg [31:0] buffer_data;
-  reg [7:0]  write_addr;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       write_addr <= 8'd0;
       buffer_addr <= 8'd0;
       buffer_data <= 32'd0;
     end else if (restart) begin
+      count <= 8'd0;
       write_addr <= 8'd0;
-    end else if (in_valid) begin
+    end else begin
+      count <= position + 8'd1;
       write_addr <= write_addr + 8'd1;
       buffer_addr <= write_addr;
       buffer_data <= {in_q, in_i};
     end
   end
 
-  // RELEASE TIMER
   reg       launch;
   reg [2:0] launch_count;
   reg [7:0] launch_addr;
@@ -149,7 +149,6 @@ module cancel_stage (
       pin_ren <= 1'b0;
       pin_first <= 1'b0;
       pin_addr <= 8'd0;
-      pin_din <= 32'd0;
     end else if (restart) begin
       pending <= 1'b0;
       pin_men <= 1'b0;
@@ -170,7 +169,6 @@ module cancel_stage (
         pin_wen <= 1'b1;
         pin_ren <= 1'b0;
         pin_addr <= buffer_addr;
-        pin_din <= buffer_data;
       end else begin
         pending <= in_valid;
         pin_men <= 1'b0;
@@ -181,6 +179,24 @@ module cancel_stage (
   end
 
   // DELAY LINE
+  // WRITE DATA
+  wire write_clk;
+
+  clk_gate u_write_gate (
+    .clk(clk),
+    .en(pending && !read_now && !restart),
+    .test_en(test_en),
+    .gclk(write_clk)
+  );
+
+  always @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_din <= 32'd0;
+    end else begin
+      pin_din <= buffer_data;
+    end
+  end
+
   wire        sram_men = pin_men && mem_en && !bist_busy;
   wire        sram_bist_men = bist_men && mem_en;
   wire [31:0] sram_dout;
@@ -224,11 +240,7 @@ module cancel_stage (
       sram_first <= 1'b0;
       delayed_valid <= 1'b0;
       delayed_first <= 1'b0;
-      delayed_i <= 16'd0;
-      delayed_q <= 16'd0;
       regen_valid <= 1'b0;
-      regen_i <= 16'd0;
-      regen_q <= 16'd0;
     end else if (restart) begin
       sram_read <= 1'b0;
       sram_first <= 1'b0;
@@ -240,15 +252,47 @@ module cancel_stage (
       sram_first <= pin_first;
       delayed_valid <= sram_read;
       delayed_first <= sram_first;
-      if (sram_read) begin
-        delayed_i <= sram_dout[15:0];
-        delayed_q <= sram_dout[31:16];
-      end
       regen_valid <= rg_valid;
-      if (rg_valid) begin
-        regen_i <= rg_i;
-        regen_q <= rg_q;
-      end
+    end
+  end
+
+  // CAPTURE DATA
+  // Each word has a clock of its own that runs only with its valid, so a
+  // disabled link's replica costs no clock power.
+  wire delayed_clk;
+  wire regen_clk;
+
+  clk_gate u_delayed_gate (
+    .clk(clk),
+    .en(sram_read && !restart),
+    .test_en(test_en),
+    .gclk(delayed_clk)
+  );
+
+  clk_gate u_regen_gate (
+    .clk(clk),
+    .en(rg_valid && !restart),
+    .test_en(test_en),
+    .gclk(regen_clk)
+  );
+
+  always @(posedge delayed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_i <= 16'd0;
+      delayed_q <= 16'd0;
+    end else begin
+      delayed_i <= sram_dout[15:0];
+      delayed_q <= sram_dout[31:16];
+    end
+  end
+
+  always @(posedge regen_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regen_i <= 16'd0;
+      regen_q <= 16'd0;
+    end else begin
+      regen_i <= rg_i;
+      regen_q <= rg_q;
     end
   end
 
@@ -264,18 +308,32 @@ module cancel_stage (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
-      out_i <= 16'd0;
-      out_q <= 16'd0;
     end else if (restart) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
     end else begin
       out_valid <= delayed_valid;
       out_first <= delayed_first;
-      if (delayed_valid) begin
-        out_i <= sat_i;
-        out_q <= sat_q;
-      end
+    end
+  end
+
+  // OUTPUT DATA
+  wire out_clk;
+
+  clk_gate u_out_gate (
+    .clk(clk),
+    .en(delayed_valid && !restart),
+    .test_en(test_en),
+    .gclk(out_clk)
+  );
+
+  always @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= 16'd0;
+      out_q <= 16'd0;
+    end else begin
+      out_i <= sat_i;
+      out_q <= sat_q;
     end
   end
 

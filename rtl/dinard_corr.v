@@ -90,6 +90,7 @@ module dinard_corr (
       cancel_stage u_stage (
         .clk(clk),
         .rst_n(core_rst_n),
+        .test_en(test_en),
         .restart(bist_running),
         .mem_en(mem_en),
         .in_valid(chain_valid[k]),
@@ -345,6 +346,7 @@ module dinard_corr (
   apb_regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_en(test_en),
     .apb_clk(apb_clk),
     .apb_rst_n(apb_sync_rst_n),
     .core_alarm_n(core_alarm_n),

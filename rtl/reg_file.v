@@ -2,6 +2,7 @@
 module reg_file (
   input              clk,
   input              rst_n,
+  input              test_en,
 
   input              req,            // synchronized request level
   input      [9:0]   req_addr,       // word address, held by the APB side
@@ -46,9 +47,9 @@ module reg_file (
   output             write_ack,
 
   output reg [3:0]   lb_req,
-  output reg [3:0]   lb_we,
-  output reg [39:0]  lb_addr,
-  output reg [127:0] lb_wdata,
+  output     [3:0]   lb_we,
+  output     [39:0]  lb_addr,
+  output     [127:0] lb_wdata,
   input      [3:0]   lb_ack,
   input      [255:0] lb_rdata
 );
@@ -99,15 +100,15 @@ module reg_file (
   // PER-LINK REGISTERS
   reg  [3:0]   enable_shadow;
   reg  [19:0]  prompt_shadow;
-  reg  [3:0]   loop_en_q;
-  reg  [19:0]  car_shift_q;
-  reg  [19:0]  code_shift_q;
-  reg  [127:0] car_gain_q;
-  reg  [63:0]  code_gain_q;
-  reg  [127:0] lock_thr_q;
-  reg  [31:0]  mem_word_q;
-  reg  [3:0]   mem_dump_q;
-  reg  [127:0] mem_high_q;
+  wire [3:0]   loop_en_q;
+  wire [19:0]  car_shift_q;
+  wire [19:0]  code_shift_q;
+  wire [127:0] car_gain_q;
+  wire [63:0]  code_gain_q;
+  wire [127:0] lock_thr_q;
+  wire [31:0]  mem_word_q;
+  wire [3:0]   mem_dump_q;
+  wire [127:0] mem_high_q;
 
   wire [7:0]  mem_word = mem_word_q[8*link +: 8];
   wire        mem_dump = mem_dump_q[link];
@@ -307,104 +308,206 @@ module reg_file (
       wire remote_write = remote_done && write && here;
       wire remote_read = remote_done && !write && here;
 
+      // WRITE STROBES
+      // A local write takes effect one cycle after its decode, from registered
+      // strobes. The handshake leaves at least three cycles before the next
+      // access, and the strobes also open the link's register clock.
+      reg set_loop_ctrl;
+      reg set_car_gain;
+      reg set_code_gain;
+      reg set_lock_thr;
+      reg set_mem_addr;
+      reg step_mem_word;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          set_loop_ctrl <= 1'b0;
+          set_car_gain <= 1'b0;
+          set_code_gain <= 1'b0;
+          set_lock_thr <= 1'b0;
+          set_mem_addr <= 1'b0;
+          step_mem_word <= 1'b0;
+        end else begin
+          set_loop_ctrl <= local_write && hit_loop_ctrl;
+          set_car_gain <= local_write && hit_car_gain;
+          set_code_gain <= local_write && hit_code_gain;
+          set_lock_thr <= local_write && hit_lock_thr;
+          set_mem_addr <= local_write && hit_mem_addr;
+          step_mem_word <= (remote_write || (take_effect && here)) && hit_mem_hi;
+        end
+      end
+
+      // LINK CLOCKS
+      reg        loop_en_r;
+      reg  [4:0] car_shift_r;
+      reg  [4:0] code_shift_r;
+      reg [31:0] car_gain_r;
+      reg [15:0] code_gain_r;
+      reg [31:0] lock_thr_r;
+      reg  [7:0] mem_word_r;
+      reg        mem_dump_r;
+      reg [31:0] mem_high_r;
+      wire config_clk;
+      wire high_clk;
+      wire load_high = remote_read && hit_mem_lo;
+
+      clk_gate u_config_gate (
+        .clk(clk),
+        .en(set_loop_ctrl || set_car_gain || set_code_gain || set_lock_thr || set_mem_addr || step_mem_word),
+        .test_en(test_en),
+        .gclk(config_clk)
+      );
+
+      clk_gate u_high_gate (
+        .clk(clk),
+        .en(load_high),
+        .test_en(test_en),
+        .gclk(high_clk)
+      );
+
+      // CONFIGURATION REGISTERS
+      always @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          loop_en_r <= 1'b0;
+          car_shift_r <= 5'd0;
+          code_shift_r <= 5'd0;
+          car_gain_r <= 32'd0;
+          code_gain_r <= 16'd0;
+          lock_thr_r <= 32'd0;
+          mem_word_r <= 8'd0;
+          mem_dump_r <= 1'b0;
+        end else begin
+          if (set_loop_ctrl) begin
+            loop_en_r <= wdata[0];
+            car_shift_r <= wdata[12:8];
+            code_shift_r <= wdata[20:16];
+          end
+          if (set_car_gain) begin
+            car_gain_r <= wdata;
+          end
+          if (set_code_gain) begin
+            code_gain_r <= wdata[15:0];
+          end
+          if (set_lock_thr) begin
+            lock_thr_r <= wdata;
+          end
+
+          // MEM_HI steps the word after a code write or a read of the held half.
+          if (set_mem_addr) begin
+            mem_word_r <= wdata[7:0];
+            mem_dump_r <= wdata[8];
+          end else if (step_mem_word) begin
+            mem_word_r <= mem_word_r + 8'd1;
+          end
+        end
+      end
+
+      // HELD HIGH HALF
+      always @(posedge high_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mem_high_r <= 32'd0;
+        end else begin
+          mem_high_r <= reg_rdata[63:32];
+        end
+      end
+
+      // REMOTE SHADOWS AND LOAD PULSES
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           enable_shadow[k] <= 1'b0;
           prompt_shadow[5*k +: 5] <= 5'd1;
-          loop_en_q[k] <= 1'b0;
-          car_shift_q[5*k +: 5] <= 5'd0;
-          code_shift_q[5*k +: 5] <= 5'd0;
-          car_gain_q[32*k +: 32] <= 32'd0;
-          code_gain_q[16*k +: 16] <= 16'd0;
-          lock_thr_q[32*k +: 32] <= 32'd0;
-          mem_word_q[8*k +: 8] <= 8'd0;
-          mem_dump_q[k] <= 1'b0;
-          mem_high_q[32*k +: 32] <= 32'd0;
           car_load[k] <= 1'b0;
           code_load[k] <= 1'b0;
         end else begin
           car_load[k] <= remote_write && hit_remote && (offset[2:0] == 3'd3);
           code_load[k] <= remote_write && hit_remote && (offset[2:0] == 3'd4);
 
-          if (local_write && hit_loop_ctrl) begin
-            loop_en_q[k] <= wdata[0];
-            car_shift_q[5*k +: 5] <= wdata[12:8];
-            code_shift_q[5*k +: 5] <= wdata[20:16];
-          end
-          if (local_write && hit_car_gain) begin
-            car_gain_q[32*k +: 32] <= wdata;
-          end
-          if (local_write && hit_code_gain) begin
-            code_gain_q[16*k +: 16] <= wdata[15:0];
-          end
-          if (local_write && hit_lock_thr) begin
-            lock_thr_q[32*k +: 32] <= wdata;
-          end
           if (remote_write && hit_remote && (offset[2:0] == 3'd0)) begin
             enable_shadow[k] <= wdata[0];
           end
           if (remote_write && hit_remote && (offset[2:0] == 3'd2)) begin
             prompt_shadow[5*k +: 5] <= wdata[4:0];
           end
-          if (remote_read && hit_mem_lo) begin
-            mem_high_q[32*k +: 32] <= reg_rdata[63:32];
-          end
-
-          // MEM_HI steps the word after a code write or a read of the held half.
-          if (local_write && hit_mem_addr) begin
-            mem_word_q[8*k +: 8] <= wdata[7:0];
-            mem_dump_q[k] <= wdata[8];
-          end else if ((remote_write || (take_effect && here)) && hit_mem_hi) begin
-            mem_word_q[8*k +: 8] <= mem_word_q[8*k +: 8] + 8'd1;
-          end
         end
       end
+
+      assign loop_en_q[k] = loop_en_r;
+      assign car_shift_q[5*k +: 5] = car_shift_r;
+      assign code_shift_q[5*k +: 5] = code_shift_r;
+      assign car_gain_q[32*k +: 32] = car_gain_r;
+      assign code_gain_q[16*k +: 16] = code_gain_r;
+      assign lock_thr_q[32*k +: 32] = lock_thr_r;
+      assign mem_word_q[8*k +: 8] = mem_word_r;
+      assign mem_dump_q[k] = mem_dump_r;
+      assign mem_high_q[32*k +: 32] = mem_high_r;
 
       assign k1[16*k +: 16] = car_gain_q[32*k +: 16];
       assign k2[16*k +: 16] = car_gain_q[32*k + 16 +: 16];
       assign kc[16*k +: 16] = code_gain_q[16*k +: 16];
 
       // ARBITER
-      reg       bus_busy;
-      reg [1:0] owner;
+      reg        bus_busy;
+      reg  [1:0] owner;
+      reg        we_r;
+      reg  [9:0] addr_r;
+      reg [31:0] wdata_r;
       wire      loop_read = read_req && (read_link == k);
       wire      loop_write = write_req && (write_link == k);
       wire      file_access = reg_req && (reg_link == k);
 
+      wire      start = !bus_busy && (loop_read || loop_write || file_access);
+      wire      bus_clk;
+
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           bus_busy <= 1'b0;
-          owner <= OWNER_REG;
           lb_req[k] <= 1'b0;
-          lb_we[k] <= 1'b0;
-          lb_addr[10*k +: 10] <= 10'd0;
-          lb_wdata[32*k +: 32] <= 32'd0;
         end else begin
-          lb_req[k] <= !bus_busy && (loop_read || loop_write || file_access);
+          lb_req[k] <= start;
           if (bus_busy) begin
             if (lb_ack[k]) begin
               bus_busy <= 1'b0;
             end
-          end else if (loop_read) begin
+          end else if (start) begin
             bus_busy <= 1'b1;
-            owner <= OWNER_READ;
-            lb_we[k] <= 1'b0;
-            lb_addr[10*k +: 10] <= {4'b0100, read_word};
-          end else if (loop_write) begin
-            bus_busy <= 1'b1;
-            owner <= OWNER_WRITE;
-            lb_we[k] <= 1'b1;
-            lb_addr[10*k +: 10] <= write_code ? 10'd4 : 10'd3;
-            lb_wdata[32*k +: 32] <= write_data;
-          end else if (file_access) begin
-            bus_busy <= 1'b1;
-            owner <= OWNER_REG;
-            lb_we[k] <= reg_we;
-            lb_addr[10*k +: 10] <= reg_addr;
-            lb_wdata[32*k +: 32] <= wdata;
           end
         end
       end
+
+      // ACCESS CAPTURE
+      clk_gate u_bus_gate (
+        .clk(clk),
+        .en(start),
+        .test_en(test_en),
+        .gclk(bus_clk)
+      );
+
+      always @(posedge bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          owner <= OWNER_REG;
+          we_r <= 1'b0;
+          addr_r <= 10'd0;
+          wdata_r <= 32'd0;
+        end else if (loop_read) begin
+          owner <= OWNER_READ;
+          we_r <= 1'b0;
+          addr_r <= {4'b0100, read_word};
+        end else if (loop_write) begin
+          owner <= OWNER_WRITE;
+          we_r <= 1'b1;
+          addr_r <= write_code ? 10'd4 : 10'd3;
+          wdata_r <= write_data;
+        end else begin
+          owner <= OWNER_REG;
+          we_r <= reg_we;
+          addr_r <= reg_addr;
+          wdata_r <= wdata;
+        end
+      end
+
+      assign lb_we[k] = we_r;
+      assign lb_addr[10*k +: 10] = addr_r;
+      assign lb_wdata[32*k +: 32] = wdata_r;
 
       assign ack_reg[k] = bus_busy && lb_ack[k] && (owner == OWNER_REG);
       assign ack_read[k] = bus_busy && lb_ack[k] && (owner == OWNER_READ);

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 
-read_stage eco3
+read_stage eco4
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -67,7 +67,7 @@ report_stage_timing $reports/final_timing.rpt
 report_clock_skew > $reports/final_skew.rpt
 set summary [open $reports/final_summary.txt w]
 foreach {name value} [list placed_cells $cells cell_area_um2 $area utilization_pct $utilization \
-    {*}[exec cat $reports/eco3_summary.txt] {*}[stage_slacks]] {
+    {*}[exec cat $reports/eco4_summary.txt] {*}[stage_slacks]] {
   puts $summary "$name [format %.3f $value]"
 }
 close $summary

@@ -2,7 +2,9 @@
 export CODE_MEMORY = RM_IHPSG13_1P_256x64_c2_bm_bist
 export DUMP_MEMORY = RM_IHPSG13_1P_64x64_c2_bm_bist
 export PLACED_UTILIZATION = 0.54
-export GROWTH_FACTOR = 1.32
+# The last build ended with 1.235 times the synthesized cell area placed
+# (425,704 um2), so the core comes to about 1,028 um and 54% at the end.
+export GROWTH_FACTOR = 1.24
 export CORE_MARGIN = 10.08
 export SRAM_CHANNEL = 60
 export MACRO_HALO = 10

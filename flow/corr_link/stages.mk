@@ -96,7 +96,16 @@ $(LINK_DIR)/eco3.odb: $(LINK_DIR)/eco3.sig
 	$(call run_stage,$(LINK_CONFIG),flow/scripts/extract.tcl,$(LINK_DIR),ECO_FROM=eco2,extract3)
 	$(call run_stage,$(LINK_CONFIG),flow/scripts/eco_final.tcl,$(LINK_DIR),ECO_FROM=eco2 ECO_TO=eco3,eco3)
 
-$(LINK_DIR)/final.sig: $(LINK_DIR)/eco3.odb FORCE
+# A timing round follows the design-rule round where that round's extracted
+# timing fails. Where it passes, the round saves the database unchanged.
+$(LINK_DIR)/eco4.sig: $(LINK_DIR)/eco3.odb FORCE
+	$(call signature,$(LINK_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/scripts/eco_timing.tcl $<)
+
+$(LINK_DIR)/eco4.odb: $(LINK_DIR)/eco4.sig
+	$(call run_stage,$(LINK_CONFIG),flow/scripts/extract.tcl,$(LINK_DIR),ECO_FROM=eco3,extract4)
+	$(call run_stage,$(LINK_CONFIG),flow/scripts/eco_timing.tcl,$(LINK_DIR),ECO_FROM=eco3 ECO_TO=eco4,eco4)
+
+$(LINK_DIR)/final.sig: $(LINK_DIR)/eco4.odb FORCE
 	$(call signature,$(LINK_COMMON) flow/corr_link/finish.tcl $<)
 
 $(LINK_DIR)/final/final.odb: $(LINK_DIR)/final.sig

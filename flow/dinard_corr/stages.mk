@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco3.odb
+top-eco: $(TOP_DIR)/eco4.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -109,7 +109,16 @@ $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco2,extract3)
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_final.tcl,$(TOP_DIR),ECO_FROM=eco2 ECO_TO=eco3,eco3)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco3.odb FORCE
+# A timing round follows the design-rule round where that round's extracted
+# timing fails. Where it passes, the round saves the database unchanged.
+$(TOP_DIR)/eco4.sig: $(TOP_DIR)/eco3.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/scripts/eco_timing.tcl $<)
+
+$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco3,extract4)
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco3 ECO_TO=eco4,eco4)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco4.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig

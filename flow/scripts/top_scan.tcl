@@ -46,7 +46,10 @@ proc stitch_segment {flops first_net last_net name} {
   [$tie findITerm [lindex $::env(TIEHI_CELL_AND_PORT) 1]] connect $release
   [$latch findITerm RESET_B] connect $release
   [$latch findITerm D] connect $previous
-  [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
+  # The latch takes the ungated clock at its port, so that the tree hangs it
+  # on a leaf near the latch. On the tail flop's net it could land behind a
+  # clock gate whose other sinks lie across the die.
+  [$latch findITerm GATE_N] connect [[$block findBTerm [clock_port $tail]] getNet]
   [$latch findITerm Q] connect $last_net
   set box [$tail getBBox]
   place_at $latch [$box xMax] [$box yMin]
