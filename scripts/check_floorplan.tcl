@@ -35,9 +35,23 @@ if {$property eq "NULL"} {
   result sizing [expr {abs($planned - $target) <= 0.01}] \
     [format "core sized for %.1f%% against %.1f%%" [expr {100 * $planned}] [expr {100 * $target}]]
 }
-set placed [expr {([cell_area] + [macro_area]) / [core_area]}]
+
+# The fill and decap cells of a final database are spacers and are left out.
+# A final database is held to the same window.
+set cells 0.0
+set spacers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    incr spacers
+  } elseif {![$master isBlock]} {
+    set cells [expr {$cells + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set placed [expr {($cells / $dbu / $dbu + [macro_area]) / [core_area]}]
 result utilization [expr {$placed >= $target - 0.07 && $placed <= $target + 0.02}] \
-  [format "%.1f%% placed against %.1f%%, 7 points under to 2 over" [expr {100 * $placed}] [expr {100 * $target}]]
+  [format "%.1f%% in cells and macros against %.1f%%, 7 points under to 2 over, %d fill cells left out" \
+  [expr {100 * $placed}] [expr {100 * $target}] $spacers]
 
 # MACROS
 set code [macros_of $::env(CODE_MEMORY)]
@@ -164,42 +178,70 @@ result pin_order [expr {[llength $sample_x] && abs($sample_middle - $die_middle)
 # SCAN CHAINS
 # Each chain runs from its scan_in port through scan flops to a lockup latch
 # that drives its scan_out port. Every scan flop is on exactly one chain.
-# Repair may have put buffers anywhere along a chain or the scan enable tree.
-proc is_buffer {inst} {
-  return [string match *_buf_* [[$inst getMaster] getName]]
+# Repair and the ECO rounds may put buffers, hold delay cells or inverters
+# anywhere along a chain or the scan enable tree. A chain must shift its bits
+# unchanged, as the scan bench and the top's chains expect, so its inverters
+# must come in pairs.
+proc inverts {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match sg13g2_inv_* $name]} {
+    return 1
+  }
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+    return 0
+  }
+  return ""
 }
 
-proc loads_through_buffers {net} {
+# Loads behind repeaters, each with the inversions on its way.
+proc loads_through_repeaters {net inversions} {
   set found {}
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_buffer $inst]} {
-      lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
-    } elseif {[$iterm isInputSignal]} {
-      lappend found $iterm
+    set invert [inverts $inst]
+    if {$invert eq ""} {
+      lappend found [list $iterm $inversions]
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[loads_through_repeaters [$output getNet] [expr {$inversions + $invert}]]
     }
   }
   return $found
 }
 
-proc source_through_buffers {net} {
+# The net ahead of the repeaters that drive a net, and the inversions between.
+proc source_through_repeaters {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return $net
+    if {$driver eq "NULL" || [inverts [$driver getInst]] eq ""} {
+      break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    incr inversions [inverts [$driver getInst]]
+    set input "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set net $input
   }
-  return $net
+  return [list $net $inversions]
 }
 
-proc next_stage {net} {
+proc next_stage {net inversions} {
   set found {}
-  foreach iterm [loads_through_buffers $net] {
+  foreach load [loads_through_repeaters $net $inversions] {
+    lassign $load iterm count
     set pin [[$iterm getMTerm] getName]
     set master [[[$iterm getInst] getMaster] getName]
     if {$pin eq "SCD" || ($pin eq "D" && [string match *dllrq* $master])} {
-      lappend found [$iterm getInst]
+      lappend found [list [$iterm getInst] $count]
     }
   }
   return $found
@@ -207,6 +249,7 @@ proc next_stage {net} {
 
 set chained [dict create]
 set lengths {}
+set inversion_counts {}
 set faults {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -217,18 +260,21 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   set net [$scan_in getNet]
   set length 0
-  set ended 0
+  set inversions 0
   while {1} {
-    set next [next_stage $net]
+    set next [next_stage $net $inversions]
     if {[llength $next] != 1} {
       lappend faults "chain $chain breaks after $length flops at [$net getName]"
       break
     }
-    set inst [lindex $next 0]
+    lassign [lindex $next 0] inst inversions
     if {[string match *dllrq* [[$inst getMaster] getName]]} {
-      set ended [expr {[source_through_buffers [$scan_out getNet]] eq [[$inst findITerm Q] getNet]}]
-      if {!$ended} {
+      lassign [source_through_repeaters [$scan_out getNet]] source tail
+      incr inversions $tail
+      if {$source ne [[$inst findITerm Q] getNet]} {
         lappend faults "chain $chain ends on [$inst getName], not on scan_out\[$chain\]"
+      } elseif {$inversions % 2} {
+        lappend faults "chain $chain inverts its bits through $inversions inverters"
       }
       break
     }
@@ -241,13 +287,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$inst findITerm Q] getNet]
   }
   lappend lengths $length
+  lappend inversion_counts $inversions
 }
 set scan_flops 0
 set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
-    if {[source_through_buffers [[$inst findITerm SCE] getNet]] ne $scan_enable} {
+    lassign [source_through_repeaters [[$inst findITerm SCE] getNet]] source inversions
+    if {$source ne $scan_enable || $inversions % 2} {
       lappend faults "[$inst getName] has no scan enable"
     }
   }
@@ -256,7 +304,7 @@ if {[dict size $chained] != $scan_flops} {
   lappend faults "[dict size $chained] of $scan_flops scan flops are on a chain"
 }
 result chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] ", "] : \
-  "$::env(SCAN_CHAINS) chains of [join $lengths {, }] flops, each ending on a lockup latch"}]
+  "$::env(SCAN_CHAINS) chains of [join $lengths {, }] flops, each ending on a lockup latch, [join $inversion_counts {, }] inverters"}]
 
 # ROUTING LAYERS
 set lowest [$tech findRoutingLayer [$block getMinRoutingLayer]]

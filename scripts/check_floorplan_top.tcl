@@ -247,13 +247,25 @@ result routing_layers $faults "signals up to TopMetal1, supply up to TopMetal2"
 
 # UTILIZATION
 # The spine's height is set for half its rows to hold the top's own cells.
+# The fill and decap cells of a final database are spacers and are left out.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
 }
-set strips [expr {[cell_area] * $dbu * $dbu / $row_area}]
-set detail [format "%.1f%% of the spine's rows against 50%% +- 10 points" [expr {100 * $strips}]]
+set cells 0.0
+set spacers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    incr spacers
+  } elseif {![$master isBlock]} {
+    set cells [expr {$cells + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set strips [expr {$cells / $row_area}]
+set detail [format "%.1f%% of the spine's rows against 50%% +- 10 points, %d fill cells left out" \
+  [expr {100 * $strips}] $spacers]
 result utilization [expr {abs($strips - 0.5) <= 0.1 ? {} : [list $detail]}] $detail
 
 # MODULE GUIDES

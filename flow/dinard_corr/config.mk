@@ -3,17 +3,18 @@ export PLATFORM = ihp-sg13g2
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-LINK_VIEWS = $(PROJECT_DIR)/build/corr_link/views
+# Another build of the partition can be named on the command line.
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/corr_link/views
 export DELAY_LINE = RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # VIEWS
 # The partition comes in as the abstract and timing views of its latest
 # database.
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/dinard_corr.sdc
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DELAY_LINE).lef $(LINK_VIEWS)/corr_link.lef
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(DELAY_LINE)_typ_1p20V_25C.lib $(LINK_VIEWS)/corr_link_typ.lib
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DELAY_LINE)_slow_1p08V_125C.lib $(LINK_VIEWS)/corr_link_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(DELAY_LINE)_fast_1p32V_m55C.lib $(LINK_VIEWS)/corr_link_fast.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DELAY_LINE).lef $(PARTITION_VIEWS)/corr_link.lef
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(DELAY_LINE)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/corr_link_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DELAY_LINE)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/corr_link_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(DELAY_LINE)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/corr_link_fast.lib
 
 # FLOORPLAN
 # The margins between die and core hold the supply ring, two 14 um straps
