@@ -175,20 +175,23 @@ correlates. The strongest link is link 0.
    * - ``idle``
      - Links disabled, 12 blocks of noise. Every 150 samples a register
        write and read-back, ``SMP_COUNT``, and error responses (0x018, page
-       5, link offset 0x54, writes to ``ID`` and ``LSTAT``).
+       5, link offset 0x54, writes to ``ID`` and ``LSTAT``). After the drain
+       every register written in the run is read once more.
      - Residual equal to the input, register values, ``RES_COUNT`` after the
-       drain.
+       drain. The final reads show that no later write reached a register
+       that it does not address.
    * - ``loop``
      - Link 0 on a 124-chip code at 0.5 chip per sample, cancellation on, the
        signal 0.8 sample late and 1e-4 turn per sample (3.3 kHz) off the
        programmed carrier rate, 48 blocks. Link 1 tracks a second signal
        (amplitude 250, prompt 6) with both shifts at 0, ``K1`` = 3,
-       ``K2`` = 0 and ``KC`` = 2.
+       ``K2`` = 0, ``KC`` = 2 and ``THR`` at four times its whole prompt
+       sum (248,000).
      - ``LOCKED`` (the model asserts it), ``UPDATES``, both rates,
        ``CODE_PHASE``, ``EPOCHS`` and every residual while updates land
        mid-block. Link 1's rates and ``LOOP_STAT`` after updates whose
        carrier and code discriminators both saturate at 16 bits (asserted
-       by the generator).
+       by the generator), with ``LOCKED`` = 0.
    * - ``gaps``
      - Two links with prompts 7 and 11, sample spacing of 4 to 9 cycles, a
        2,500-cycle pause after the last sample of block 3, a 9-cycle spacing
@@ -281,10 +284,10 @@ then starts at chip 0 and lasts one whole code period.
      - 50,880 to 72,480
    * - ``idle``
      - 2,976
-     - 117
+     - 133
      - 2,976
      - 0
-     - 21,640 to 30,064
+     - 21,768 to 31,344
    * - ``loop``
      - 11,904
      - 38
@@ -426,7 +429,7 @@ Both levels are measured with this one testbench by the sign-off coverage
 and mutant checks. The partition is measured where it stands in the top,
 so its mutants are drawn in ``corr_link`` and must show at the top's ports.
 
-.. list-table:: Sign-off results before and after the stimulus of this note and the memory faults
+.. list-table:: Sign-off results as the stimulus grew
    :header-rows: 1
 
    * - level
@@ -453,6 +456,18 @@ so its mutants are drawn in ``corr_link`` and must show at the top's ports.
      - 99.5 %
      - 30 of 30
      - 17 of 20
+   * - ``dinard_corr``
+     - clock gates
+     - 99.8 %
+     - 99.3 %
+     - 28 of 30
+     - 17 of 20
+   * - ``dinard_corr``
+     - final reads
+     - 99.8 %
+     - 99.3 %
+     - 29 of 30
+     - 18 of 20
    * - ``corr_link``
      - before
      - 98.9 %
@@ -471,6 +486,18 @@ so its mutants are drawn in ``corr_link`` and must show at the top's ports.
      - 100 %
      - 27 of 30
      - 18 of 20
+   * - ``corr_link``
+     - clock gates
+     - 100 %
+     - 99.7 %
+     - 27 of 30
+     - 18 of 20
+   * - ``corr_link``
+     - final reads
+     - 100 %
+     - 99.7 %
+     - 27 of 30
+     - 18 of 20
 
 The bars are 90 % of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic, and both levels meet them. The memory faults
@@ -482,6 +509,13 @@ models catch ``A_BIST_MEN`` and a dump engine read enable stuck at 1,
 control mutant of the top's draw, so that figure is not a like-for-like
 comparison.
 
+The clock gates of the register file and the stages, and the registered
+write strobes, changed the RTL and with it both draws. The rows from
+"clock gates" on are measured on that RTL. The final reads of ``idle``
+and the lock threshold of link 1 in ``loop`` catch a ``LOCK_THR`` strobe
+that fires on every other access and a ``LOCKED`` that no longer
+compares.
+
 Exclusions, each with its reason, stand in the sign-off configurations of
 both levels. They cover the 16-bit clamps of the stages and of the rebuilt
 sample, the 20-bit clamp of the amplitude, the unused March state code and
@@ -491,11 +525,14 @@ is reached by ``bist_fault`` and needs no exclusion.
 Three branches of the loop engine stay open at the top: the late word
 arriving before the sequencer waits for it, the wait for that word, and the
 wait for the previous link's rate writes. Each needs another access on the
-link bus during an update, which the cases do not time.
+link bus during an update, which the cases do not time. At both levels the
+restart of the idle count ahead of the ``sram_1p`` assertion stays open,
+because every reset sequence leaves a memory idle for its first four
+cycles.
 
-The mutants that survive are listed below. Apart from the loop engine's,
-none of them changes a residual, a register value or an APB response that
-the interface note defines.
+The mutants that survive are listed below. None of them changes a
+residual, a register value or an APB response that the interface note
+defines for a permitted use.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -505,24 +542,38 @@ the interface note defines.
      - why no case catches it
    * - both
      - root gate held open (enable or test enable stuck at 1, BIST
-       ``active`` stuck at 1), one term of ``gate_want`` stuck
-     - The gate saves power only. A gated register that is clocked while
-       the link is idle loads the value it holds, and a gate that closes
-       one cycle early only stretches ``lb_ack`` into a cycle in which the
-       top's arbiter is idle.
+       ``active`` stuck at 1, ``gate_want`` stuck at 1)
+     - The gate saves power only. The registers that a closed gate would
+       hold while the link is idle (slot counter, block position, active
+       rates) are waited out or reloaded when the link starts.
    * - ``dinard_corr``
-     - loop engine's ``held_car_int`` loaded in every state but ``READ_E``
-     - The served link's integrator changes between its first read and the
-       add of an update only if a ``CAR_RATE`` write to that link lands in
-       those few cycles, which the cases do not time.
+     - ``read_wait`` stuck at 0 in ``gate_want``
+     - The gate closes one cycle early after a memory read, so the
+       partition's ``lb_ack`` stays high for a second cycle. The top's
+       arbiter has already taken the acknowledge and is idle in that
+       cycle.
+   * - ``dinard_corr``
+     - bit 4 of the loop engine's early tap (``start_tap - 5'd1``) stuck
+       at 0
+     - Bit 4 of p-1 is set only for a prompt of 0 or of 17 and above. A
+       closed loop must use a prompt of 1 to ``TAPS``-2, which the model
+       enforces. At a prompt of 0 both words (31 and 15 of the bank) are
+       never written by a tap.
    * - ``corr_link``
-     - tracking code NCO taking side 1 at a stop
-     - The prefetch fills the words relative to ``side``, so the chips are
-       the same.
+     - tracking code NCO taking side 1 at a load
+     - Equivalent. A load clears both valid bits, and the prefetch fills the
+       word registers relative to ``side``, so the NCO is the same with its
+       two word registers exchanged.
    * - ``corr_link``
-     - dump engine ``done`` with its ``FREE`` state select inverted
-     - The partition reports done when both engines do, and the code
-       memory's engine, which runs four times longer, decides when.
+     - dump engine ``done`` inverted while it runs
+     - Equivalent. The partition's ``bist_done`` is the AND of both
+       engines' levels, both engines start together, and the code memory's
+       engine (256 words against 64) is still busy whenever the dump
+       engine's level toggles.
+
+The first two groups show only inside the top. Whether a gate is closed
+cannot be seen at the top's ports, and the sign-off testbench may not
+reach inside the design.
 
 Model rules
 -----------
@@ -554,6 +605,8 @@ Not checked
 
 - ``LOOP_LATE`` and a cancel-on with a marker in the chip line are modelled
   but not exercised.
+- Clock gates. No check shows that a gate is closed where the plan says
+  it must be, or that the partition's ``lb_ack`` is a one-cycle pulse.
 - ``LSTAT.REGEN``.
 - Dump reads of a bank being written and code loads into an enabled link,
   where the interface note leaves the order free.

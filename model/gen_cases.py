@@ -154,6 +154,7 @@ def run_idle(rng):
     data_i, data_q = mix(rng, [], 0, blocks * BLOCK, 300)
     registers = [(link_address(link, offset), int(rng.integers(0, 2 ** 32))) for link in range(LINKS)
                  for offset in (CAR_GAIN, LOCK_THR, CAR_RATE, CODE_LEN)]
+    written = [address for address, _ in registers]
     step = 150
     for number, position in enumerate(range(0, len(data_i), step)):
         stream.samples(data_i[position:position + step], data_q[position:position + step], FULL)
@@ -176,6 +177,9 @@ def run_idle(rng):
     stream.gap(DRAIN)
     stream.read(RES_COUNT)
     stream.read(STATUS)
+    stream.comment('every register written above, after all the later writes')
+    for address in written:
+        stream.read(address)
     stream.end(DRAIN)
     return stream, {}
 
@@ -190,8 +194,9 @@ def run_loop(rng):
     setup_link(stream, 0, host, 3, 3, gains(BLOCK, 300))
     # Link 1 runs with both shifts at 0, so that its discriminators saturate
     second = Satellite(random_code(rng, 124), RATE_HALF, rate_word(-1.5e-4), 250, 6 + 0.5, 0.6)
+    # Its threshold is four times its whole prompt sum, so that LOCKED must stay 0
     setup_link(stream, 1, Satellite(second.code, RATE_HALF, rate_word(-1.0e-4), 0, 6), 6, 3,
-               {'car_gain': 0x00000003, 'code_gain': 0x0002, 'threshold': BLOCK * 250 // 2, 'control': 1})
+               {'car_gain': 0x00000003, 'code_gain': 0x0002, 'threshold': 4 * BLOCK * 250, 'control': 1})
     blocks = 48
     data_i, data_q = mix(rng, [satellite, second], 0, blocks * BLOCK, 150)
     stream.samples(data_i, data_q, FULL)

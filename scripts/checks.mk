@@ -21,16 +21,25 @@ own-checks-negative: check-scan-negative check-xprop-negative check-flat-timing-
 # SCAN SHIFT
 .PHONY: check-scan check-scan-negative
 check-scan:
+	python3 scripts/check_scan.py corr_link --link-netlist $(LINK_NETLIST) \
+	  --scratch $(CHECKS_DIR)/scan --jobs $(NUM_CORES)
 	python3 scripts/check_scan.py dinard_corr --top-netlist $(TOP_NETLIST) --link-netlist $(LINK_NETLIST) \
-	  --scratch $(CHECKS_DIR)/scan
+	  --scratch $(CHECKS_DIR)/scan --jobs $(NUM_CORES)
 
-# The first scan input of the partition is tied low, which breaks one chain.
+# The first scan input of each netlist is tied low, which cuts one chain.
+CUT_FIRST_LINK = sed -e '0,/[.]SCD(/s/[.]SCD([^)]*)/.SCD(1\x27b0)/'
+
 check-scan-negative:
 	@mkdir -p $(CHECKS_DIR)/scan_negative
-	sed -e '0,/[.]SCD(/s/[.]SCD([^)]*)/.SCD(1\x27b0)/' $(LINK_NETLIST) > $(CHECKS_DIR)/scan_negative/corr_link.v
+	$(CUT_FIRST_LINK) $(LINK_NETLIST) > $(CHECKS_DIR)/scan_negative/corr_link.v
 	! python3 scripts/check_scan.py corr_link --link-netlist $(CHECKS_DIR)/scan_negative/corr_link.v \
-	  --scratch $(CHECKS_DIR)/scan_negative | tee $(CHECKS_DIR)/scan_negative/check.log
-	grep -q "^fault: chain .* does not return" $(CHECKS_DIR)/scan_negative/check.log
+	  --scratch $(CHECKS_DIR)/scan_negative --jobs $(NUM_CORES) | tee $(CHECKS_DIR)/scan_negative/corr_link.log
+	grep -q "^fault: chain .* does not return" $(CHECKS_DIR)/scan_negative/corr_link.log
+	$(CUT_FIRST_LINK) $(TOP_NETLIST) > $(CHECKS_DIR)/scan_negative/dinard_corr.v
+	! python3 scripts/check_scan.py dinard_corr --top-netlist $(CHECKS_DIR)/scan_negative/dinard_corr.v \
+	  --link-netlist $(LINK_NETLIST) --scratch $(CHECKS_DIR)/scan_negative --jobs $(NUM_CORES) \
+	  | tee $(CHECKS_DIR)/scan_negative/dinard_corr.log
+	grep -q "^fault: chain .* does not return" $(CHECKS_DIR)/scan_negative/dinard_corr.log
 
 # UNKNOWN OUTPUTS
 .PHONY: check-xprop check-xprop-negative
@@ -49,20 +58,29 @@ check-xprop-negative:
 FLAT_TIMING = TOP_NETLIST=$(TOP_NETLIST) LINK_NETLIST=$(LINK_NETLIST) SDC=$(TOP_SDC) \
   sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
 
+# Each corner and mode is a session of its own. All four run before the
+# target fails, and a log without its CHECK line counts as a failure.
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
-	CORNER=slow TOP_SPEF=$(TOP_SIGNOFF)/$(SLOW_SPEF) LINK_SPEF=$(LINK_SIGNOFF)/$(SLOW_SPEF) $(FLAT_TIMING) \
-	  | tee $(CHECKS_DIR)/flat_timing/slow.log
-	CORNER=fast TOP_SPEF=$(TOP_SIGNOFF)/$(FAST_SPEF) LINK_SPEF=$(LINK_SIGNOFF)/$(FAST_SPEF) $(FLAT_TIMING) \
-	  | tee $(CHECKS_DIR)/flat_timing/fast.log
+	@status=0; \
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo $(SLOW_SPEF) || echo $(FAST_SPEF)); \
+	  for mode in func shift; do \
+	    log=$(CHECKS_DIR)/flat_timing/$${corner}_$$mode.log; \
+	    CORNER=$$corner MODE=$$mode TOP_SPEF=$(TOP_SIGNOFF)/$$spef LINK_SPEF=$(LINK_SIGNOFF)/$$spef \
+	      $(FLAT_TIMING) > $$log 2>&1 || status=1; \
+	    grep "^CHECK flat_timing_$${corner}_$$mode " $$log || { echo "no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 # The partition's SPEF is replaced by the top's sample file, which names none
 # of its nets.
 check-flat-timing-negative:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
-	! CORNER=slow TOP_SPEF=$(TOP_SIGNOFF)/$(SLOW_SPEF) LINK_SPEF=tests/cases/idle.stim $(FLAT_TIMING) \
+	! CORNER=slow MODE=func TOP_SPEF=$(TOP_SIGNOFF)/$(SLOW_SPEF) LINK_SPEF=tests/cases/idle.stim $(FLAT_TIMING) \
 	  | tee $(CHECKS_DIR)/flat_timing/negative.log
-	grep -q "^CHECK flat_timing_slow FAIL unreadable" $(CHECKS_DIR)/flat_timing/negative.log
+	grep -q "^CHECK flat_timing_slow_func FAIL unreadable" $(CHECKS_DIR)/flat_timing/negative.log
 
 # IR SHARE
 .PHONY: check-ir-share check-ir-share-negative
@@ -78,18 +96,29 @@ check-ir-share-negative:
 # CURRENT DENSITY
 .PHONY: check-current-density check-current-density-negative
 check-current-density:
-	python3 scripts/current_density.py --ir $(TOP_SIGNOFF)/ir --odb $(TOP_FINAL_ODB)
-	python3 scripts/current_density.py --ir $(LINK_SIGNOFF)/ir --odb $(LINK_FINAL_ODB)
+	python3 scripts/current_density.py --ir $(TOP_SIGNOFF)/ir --odb $(TOP_FINAL_ODB) --scratch $(CHECKS_DIR)/density
+	python3 scripts/current_density.py --ir $(LINK_SIGNOFF)/ir --odb $(LINK_FINAL_ODB) --scratch $(CHECKS_DIR)/density
 
-# A current file with a damaged line.
+# $(call density_case,NAME): the partition's first 1,000 segments of each
+# net, with the rows of tests/own/density/NAME.csv added to VDD.
+define density_case
+	@mkdir -p $(CHECKS_DIR)/density_negative/$(1)
+	head -1000 $(LINK_SIGNOFF)/ir/VDD.current.csv | cat - tests/own/density/$(1).csv \
+	  > $(CHECKS_DIR)/density_negative/$(1)/VDD.current.csv
+	head -1000 $(LINK_SIGNOFF)/ir/VSS.current.csv > $(CHECKS_DIR)/density_negative/$(1)/VSS.current.csv
+	! python3 scripts/current_density.py --ir $(CHECKS_DIR)/density_negative/$(1) --odb $(LINK_FINAL_ODB) \
+	  --scratch $(CHECKS_DIR)/density | tee $(CHECKS_DIR)/density_negative/$(1).log
+endef
+
+# A damaged line, a TopMetal2 segment where the partition has no TopMetal2,
+# and 1 A in one of its TopMetal1 straps.
 check-current-density-negative:
-	@mkdir -p $(CHECKS_DIR)/density_negative
-	head -1000 $(LINK_SIGNOFF)/ir/VDD.current.csv > $(CHECKS_DIR)/density_negative/VDD.current.csv
-	echo "Metal5,12.5,oops,Metal5,13.0,40.0,1e-3" >> $(CHECKS_DIR)/density_negative/VDD.current.csv
-	cp $(LINK_SIGNOFF)/ir/VSS.current.csv $(CHECKS_DIR)/density_negative/
-	! python3 scripts/current_density.py --ir $(CHECKS_DIR)/density_negative --odb $(LINK_FINAL_ODB) \
-	  | tee $(CHECKS_DIR)/density_negative.log
-	grep -q "not understood" $(CHECKS_DIR)/density_negative.log
+	$(call density_case,damaged)
+	grep -q "not understood" $(CHECKS_DIR)/density_negative/damaged.log
+	$(call density_case,off_grid)
+	grep -q "^fault: VDD: 1 segments lie on no supply wire" $(CHECKS_DIR)/density_negative/off_grid.log
+	$(call density_case,over_limit)
+	grep -q "^fault: the worst segment takes" $(CHECKS_DIR)/density_negative/over_limit.log
 
 # IDLE POWER
 .PHONY: check-idle-power check-idle-power-negative
@@ -104,12 +133,58 @@ check-idle-power-negative:
 	grep -q "^error: missing .*tests/own/layout/final.v" $(CHECKS_DIR)/idle_power_negative.log
 
 # FLOORPLAN OF THE FINAL DATABASES
-# The placed-database checks run unchanged on the routed partition.
-# scripts/check_floorplan_top.tcl is run here once it exists.
-.PHONY: check-floorplan-final
-check-floorplan-final:
-	$(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath $(LINK_CONFIG)) \
-	  STAGE_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_DB=$(abspath $(LINK_FINAL_ODB)) stage
-	test -f scripts/check_floorplan_top.tcl
-	$(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath flow/dinard_corr/config.mk) \
-	  STAGE_SCRIPT=$(abspath scripts/check_floorplan_top.tcl) CHECK_DB=$(abspath $(TOP_FINAL_ODB)) stage
+# The placed-database checks run unchanged on the final databases, where they
+# leave the fill cells out.
+TOP_SYNTH_NETLIST ?= $(TOP_SYNTH)/1_2_yosys.v
+FLOORPLAN_STAGE = $(MAKE) --no-print-directory -f flow/stage.mk
+LINK_FLOORPLAN = $(FLOORPLAN_STAGE) DESIGN_CONFIG=$(abspath $(LINK_CONFIG))
+TOP_FLOORPLAN = $(FLOORPLAN_STAGE) DESIGN_CONFIG=$(abspath flow/dinard_corr/config.mk)
+FLOORPLAN_NEGATIVE = $(CHECKS_DIR)/floorplan_negative
+
+.PHONY: check-floorplan-final check-floorplan-final-link check-floorplan-final-top check-floorplan-final-negative
+own-checks-negative: check-floorplan-final-negative
+check-floorplan-final: check-floorplan-final-link check-floorplan-final-top
+
+check-floorplan-final-link:
+	$(LINK_FLOORPLAN) STAGE_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_DB=$(abspath $(LINK_FINAL_ODB)) stage
+
+check-floorplan-final-top:
+	$(TOP_FLOORPLAN) STAGE_SCRIPT=$(abspath scripts/check_floorplan_top.tcl) CHECK_DB=$(abspath $(TOP_FINAL_ODB)) \
+	  CHECK_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) stage
+
+# Both final databases with every sg13g2_fill_8 swapped for a buffer of its
+# width, and in the partition an inverter ahead of scan_out[1] and chain 2
+# cut after 100 flops.
+check-floorplan-final-negative:
+	@mkdir -p $(FLOORPLAN_NEGATIVE)
+	$(LINK_FLOORPLAN) STAGE_SCRIPT=$(abspath tests/own/floorplan/crowd_rows.tcl) \
+	  SPOIL_FROM=$(abspath $(LINK_FINAL_ODB)) SPOIL_TO=$(FLOORPLAN_NEGATIVE)/corr_link_crowded.odb stage
+	$(LINK_FLOORPLAN) STAGE_SCRIPT=$(abspath tests/own/floorplan/break_chains.tcl) \
+	  SPOIL_FROM=$(FLOORPLAN_NEGATIVE)/corr_link_crowded.odb SPOIL_TO=$(FLOORPLAN_NEGATIVE)/corr_link.odb stage
+	! $(LINK_FLOORPLAN) STAGE_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	  CHECK_DB=$(FLOORPLAN_NEGATIVE)/corr_link.odb stage | tee $(FLOORPLAN_NEGATIVE)/corr_link.log
+	grep -q "^FAIL utilization" $(FLOORPLAN_NEGATIVE)/corr_link.log
+	grep -q "^FAIL chains .*chain 1 inverts its bits through 1 inverters" $(FLOORPLAN_NEGATIVE)/corr_link.log
+	grep -q "^FAIL chains .*chain 2 breaks after 100 flops" $(FLOORPLAN_NEGATIVE)/corr_link.log
+	$(TOP_FLOORPLAN) STAGE_SCRIPT=$(abspath tests/own/floorplan/crowd_rows.tcl) \
+	  SPOIL_FROM=$(abspath $(TOP_FINAL_ODB)) SPOIL_TO=$(FLOORPLAN_NEGATIVE)/dinard_corr.odb stage
+	! $(TOP_FLOORPLAN) STAGE_SCRIPT=$(abspath scripts/check_floorplan_top.tcl) \
+	  CHECK_DB=$(FLOORPLAN_NEGATIVE)/dinard_corr.odb CHECK_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) stage \
+	  | tee $(FLOORPLAN_NEGATIVE)/dinard_corr.log
+	grep -q "^FAIL utilization" $(FLOORPLAN_NEGATIVE)/dinard_corr.log
+
+# CLOCK GATES
+# The bench, wrapped so that each gate's clock edges are counted against
+# the enables that the plan allows. The negative run forces one delay-line
+# stage's regenerated-sample gate open while its link is disabled.
+.PHONY: check-gates check-gates-negative
+own-checks: check-gates
+own-checks-negative: check-gates-negative
+
+check-gates:
+	python3 scripts/check_gates.py --scratch $(CHECKS_DIR)/gates
+
+check-gates-negative:
+	! python3 scripts/check_gates.py --plusargs +open_regen_gate --scratch $(CHECKS_DIR)/gates_negative \
+	  | tee $(CHECKS_DIR)/gates_negative.log
+	grep -q "u_regen_gate open while link 0 is disabled" $(CHECKS_DIR)/gates_negative.log
