@@ -150,20 +150,22 @@ targets do not allow to be fixed.
      - None needed. The acknowledge, its fall and the next request each
        pass a two-flop synchronizer, so the next decode comes at least three
        core cycles later.
-     - bench ``access`` (write then read of every link register)
+     - bench ``idle`` (every register written is read back after the
+       later writes), ``apb_reset`` (write and read-back at once)
    * - G2
      - BIST started mid-block must restart the block counter and write
        pointer of every stage, whose clock is now gated by the sample valid.
      - high
      - The input gate also opens on restart.
-     - bench ``bist`` (started mid-block)
+     - bench ``bist`` (started mid-block), clock-gate check
    * - G3
      - A link disabled mid-block leaves its last regenerated sample in a
        register whose clock no longer runs.
      - medium
      - The valid flag stays on the free clock and is cleared, and the
        subtraction uses zero without it.
-     - bench ``relink``
+     - bench ``relink`` (link 0 disabled mid-block), clock-gate check
+       (the gate stays closed while its link is disabled)
    * - G4
      - Scan shift with every link disabled and no samples would stop at the
        new gates.
@@ -177,4 +179,5 @@ targets do not allow to be fixed.
      - medium
      - The gate opens on the start, and the capture keeps the arbiter's
        order (loop read, loop write, register file).
-     - bench ``loop`` and ``access``
+     - bench ``loop`` and ``access``, clock-gate check (the gate opens
+       exactly on the edge that starts an access)

@@ -66,15 +66,60 @@ def simulate(args, scratch):
 
 
 # POWER
+GROUPS = ("Sequential", "Combinational", "Clock")
+TREE = re.compile(r"^(clkbuf|clkload|delaybuf|clock_split)_|_clock_buffer\d*$")
+
+
+def unit_of(name):
+    if TREE.search(name.replace("\\/", "_").split("/")[-1]):
+        return "clock tree"
+    if "/" not in name.replace("\\/", "_"):
+        return "level buffers"
+    return re.sub(r"\\", "", name.split("/")[0])
+
+
 def stdcell_power(scratch, name, database, spef, sdc, vcd, scope, libraries=""):
+    instances = scratch / f"{name}.instances.txt"
     environment = dict(os.environ, DB=str(database), SPEF=str(spef), SDC=str(sdc), VCD=str(vcd),
-                       SCOPE=scope, EXTRA_LIBS=libraries)
+                       SCOPE=scope, EXTRA_LIBS=libraries, INSTANCES=str(instances))
     output = run(["openroad", "-exit", "-no_init", "-threads", "4", str(PROJECT / "scripts/idle_power.tcl")],
                  scratch / f"{name}.power.log", 3600, environment)
     found = re.search(r"^STDCELL_W (\S+)$", output, re.M)
     if not found:
         raise Unreadable(f"no standard-cell power in {scratch / name}.power.log")
-    return float(found.group(1))
+    split = {}
+    for group in GROUPS:
+        row = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", output, re.M)
+        if not row:
+            raise Unreadable(f"no {group} row in {scratch / name}.power.log")
+        internal, switching, leakage, _ = map(float, row.groups())
+        split[group] = internal + switching
+        split["Leakage"] = split.get("Leakage", 0.0) + leakage
+    units = {}
+    for line in instances.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5 or not re.match(r"^[0-9.e+-]+$", fields[3]):
+            continue
+        units[unit_of(fields[4])] = units.get(unit_of(fields[4]), 0.0) + float(fields[3])
+    if not units:
+        raise Unreadable(f"no instance power in {instances}")
+    return float(found.group(1)), split, units
+
+
+def split_table(split, units, scratch):
+    lines = ["standard-cell power in mW, macros excluded", ""]
+    lines.append(f"{'level':<12} {'part':<28} {'idle':>9} {'workload':>9}")
+    for level in ("top", "partitions"):
+        for group in (*GROUPS, "Leakage"):
+            row = [split[test][level].get(group, 0.0) * 1e3 for test in ("idle", "workload")]
+            lines.append(f"{level:<12} {group.lower():<28} {row[0]:9.3f} {row[1]:9.3f}")
+        names = sorted(units["workload"][level], key=lambda unit: -units["workload"][level][unit])
+        for unit in names:
+            row = [units[test][level].get(unit, 0.0) * 1e3 for test in ("idle", "workload")]
+            lines.append(f"{level:<12} {'unit ' + unit:<28} {row[0]:9.3f} {row[1]:9.3f}")
+    text = "\n".join(lines) + "\n"
+    (scratch / "split.txt").write_text(text)
+    return text
 
 
 def main():
@@ -97,16 +142,26 @@ def main():
         if not views:
             raise Unreadable("build/corr_link/views holds no corr_link_typ.lib")
         activity = simulate(args, scratch)
-        power = {}
+        power, split, units = {}, {}, {}
         for test, vcd in activity.items():
             scope = "dinard_corr_tb/dut"
-            power[test] = stdcell_power(scratch, f"{test}_top", args.top_odb, top_spef,
-                                        "flow/constraints/dinard_corr.sdc", vcd, scope, views)
+            split[test] = {"top": {}, "partitions": {}}
+            units[test] = {"top": {}, "partitions": {}}
+            results = [("top", stdcell_power(scratch, f"{test}_top", args.top_odb, top_spef,
+                                             "flow/constraints/dinard_corr.sdc", vcd, scope, views))]
             for instance in PARTITIONS:
-                power[test] += stdcell_power(scratch, f"{test}_{instance}", args.link_odb, link_spef,
-                                             "flow/constraints/corr_link.sdc", vcd, f"{scope}/{instance}")
+                results.append(("partitions", stdcell_power(scratch, f"{test}_{instance}", args.link_odb, link_spef,
+                                                            "flow/constraints/corr_link.sdc", vcd, f"{scope}/{instance}")))
+            power[test] = 0.0
+            for level, (total, groups, by_unit) in results:
+                power[test] += total
+                for key, value in groups.items():
+                    split[test][level][key] = split[test][level].get(key, 0.0) + value
+                for key, value in by_unit.items():
+                    units[test][level][key] = units[test][level].get(key, 0.0) + value
             if power[test] <= 0:
                 raise Unreadable(f"the {test} run gives no standard-cell power")
+        print(split_table(split, units, scratch))
     except (Unreadable, OSError) as error:
         print(f"error: {error}")
         print(f"CHECK idle_power FAIL unreadable {LIMIT:.0%}")

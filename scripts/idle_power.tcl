@@ -45,3 +45,17 @@ foreach group {Macro Pad Total} {
   set power($group) $total
 }
 puts "STDCELL_W [expr {$power(Total) - $power(Macro) - $power(Pad)}]"
+
+# SPLIT BY INSTANCE
+# Every standard cell's power goes to INSTANCES, which the script groups by
+# unit. SRAMs and partitions are left out, as in the total above.
+set cells {}
+foreach cell [get_cells *] {
+  set reference [get_property $cell ref_name]
+  if {![string match RM_IHPSG13_* $reference] && $reference ne "corr_link"} {
+    lappend cells $cell
+  }
+}
+sta::redirect_file_begin $::env(INSTANCES)
+report_power -instances $cells -digits 8
+sta::redirect_file_end
