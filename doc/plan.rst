@@ -655,7 +655,7 @@ handshake leaves at least three core cycles between the acknowledge of one
 access and the decode of the next, so the delay is never seen at the APB.
 
 Supply comes from the core ring on TopMetal2 through five taps per rail.
-On the 2,752 um die derived below they sit on the TopMetal2 straps nearest
+On the 2,706 um die derived below they sit on the TopMetal2 straps nearest
 these heights:
 
 .. list-table::
@@ -666,10 +666,10 @@ these heights:
      - height (um)
    * - west
      - 1/4, 1/2, 3/4
-     - 688, 1,376, 2,064
+     - 677, 1,353, 2,030
    * - east
      - 1/3, 2/3
-     - 917, 1,835
+     - 902, 1,804
 
 Floorplan
 ---------
@@ -678,20 +678,22 @@ Partition
 ~~~~~~~~~
 
 The partition is square, at 54% utilization of its core by cells and macros
-as placed at the end of the flow. Scan, the clock tree and timing repair add
-about 30% to the synthesized area in this kit, so the side s follows from the
-synthesized area with a factor of 1.32:
+as placed at the end of the flow, fill excluded. Scan, the clock tree and
+timing repair add about a quarter to the synthesized area in this kit, so the
+side s follows from the synthesized area with a growth factor of 1.24:
 
-- ``0.54 s^2 = 1.32 x (synthesized area) + 143,669 um2``
+- ``0.54 s^2 = 1.24 x (synthesized area) + 143,669 um2``
 - macros: code memory 784.48 x 118.78 um (93,181 um2), dump memory
   784.48 x 64.36 um (50,489 um2)
 
 The plan's estimate of 17,000 cells at 20 taps gave a side of about
-1,000 um. The first synthesis at 12 taps gave about 344,000 um2 of cells, so
-the core was 1,052.6 x 1,050.8 um and the die 1,072.8 x 1,074.8 um. The
-synthesis of RTL 397cea7 is 43 cells larger, and the die is now
-1,073.3 x 1,074.8 um. The side is corrected once more, from the growth
-measured in the first full pass.
+1,000 um. The first synthesis at 12 taps gave about 344,000 um2 of cells.
+With a first growth factor of 1.32 the core was 1,052.6 x 1,050.8 um, and
+the first complete build ended at 51.5%, with 425,704 um2 of cells placed
+from 344,629 um2 synthesized (a growth of 1.235). With 1.24 the core is
+1,028.64 x 1,031.94 um (the width rounded up to the site, the height to the
+row) and the die, with 10.08 um margins, 1,048.80 x 1,052.10 um. That is
+1.103 mm2, within the outline goal of 1.12 mm2.
 
 - The two SRAMs form a band along the south edge, the code memory outermost
   and the dump memory inboard. Both have their pins facing north, and a
@@ -753,11 +755,11 @@ placed at 49.7%.
      - sum
      - um
    * - width
-     - 36 + 1,073.3 + 29.8 + 1,073.3 + 36
-     - 2,248.3
+     - 36 + 1,048.8 + 29.8 + 1,048.8 + 36
+     - 2,199.4
    * - height
-     - 37.8 + 1,074.8 + 6.3 + 514.1 + 3.8 + 1,074.8 + 2.5 + 37.8
-     - 2,751.8
+     - 37.8 + 1,052.1 + 6.3 + 514.1 + 3.8 + 1,052.1 + 2.5 + 37.8
+     - 2,706.5
 
 The spine starts on the row grid at least one row above the lower
 partitions (6.3 um) and the upper partitions start one row above the spine
@@ -766,7 +768,8 @@ partition's edge the last rail shorted VDD to the partition's Metal1
 obstruction, and 2.5 um from the lower partitions the first rail got no via
 stacks, because the TopMetal1 straps keep their spacing from the partitions'
 obstruction. The core is rounded up to whole rows and the channel down to
-the site grid. The die is 6.2 mm2, 1.22 times as high as it is wide. The sample, APB and test pins
+the site grid. The die is 5.95 mm2 (the outline goal is 6.03 mm2), 1.23
+times as high as it is wide. The sample, APB and test pins
 are on the west edge at the spine and the residual on the east edge. Top
 signals use layers up to TopMetal1, and TopMetal2 carries power only.
 TopMetal2 straps run east to west from the feed taps. A wide TopMetal1 trunk
