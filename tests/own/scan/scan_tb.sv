@@ -1,4 +1,4 @@
-// Scan shift testbench: random bits through every chain of a final netlist.
+// Scan shift testbench that measures each chain of a final netlist with random bits.
 `timescale 1ns/1ps
 
 module scan_tb;
@@ -9,7 +9,7 @@ module scan_tb;
   localparam int CHAINS = 4;
 `endif
   localparam realtime PERIOD = 40.0;            // 25 MHz shift clock
-  localparam int OVERLAP = 64;                  // bits compared beyond the chain length
+  localparam int OVERLAP = 64;                  // fewest bits compared at any length
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -43,26 +43,22 @@ module scan_tb;
   // SHIFT
   // Bit m is applied before rising edge m and scan_out is sampled a quarter
   // period before it, so a chain of L flops gives out[m] = in[m - L]. The
-  // lockup latch opens on the falling edge and adds no shift.
+  // lockup latches open on the falling edge and add no shift.
+  // Each cycle is kept as one packed word. Verilator 5.046 loses every write
+  // into an unpacked array of dynamic arrays whose size is not a power of
+  // two, so with five chains the bits read back as 0.
   int unsigned cycles = 4000;
-  bit shifted_in[CHAINS][];
-  bit shifted_out[CHAINS][];
+  logic [CHAINS-1:0] applied[$];
+  logic [CHAINS-1:0] sampled[$];
 
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
-    foreach (shifted_in[chain]) begin
-      shifted_in[chain] = new[cycles];
-      shifted_out[chain] = new[cycles];
-    end
-
     @(negedge clk);
-    for (int m = 0; m < cycles; m++) begin
+    repeat (cycles) begin
       #(PERIOD / 4);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        shifted_out[chain][m] = scan_out[chain];
-        shifted_in[chain][m] = 1'($urandom);
-        scan_in[chain] = shifted_in[chain][m];
-      end
+      sampled.push_back(scan_out);
+      scan_in = CHAINS'($urandom);
+      applied.push_back(scan_in);
       @(negedge clk);
     end
 
@@ -71,18 +67,35 @@ module scan_tb;
     $finish;
   end
 
-  // The shortest delay at which every sampled bit matches the shifted one.
+  // RESULT
+  // The pattern's count of ones goes out with the lengths, so that a
+  // constant pattern, which matches at every length, is caught.
   task automatic report_chain(input int chain);
-    for (int length = 1; length + OVERLAP <= cycles; length++) begin
+    int unsigned ones = 0;
+    int unsigned found = 0;
+    int unsigned length = 0;
+
+    foreach (applied[m])
+      ones += applied[m][chain];
+    $display("CHAIN %0d PATTERN %0d %0d", chain, ones, applied.size());
+
+    for (int unsigned shift = 1; shift + OVERLAP <= cycles; shift++) begin
       bit match = 1'b1;
-      for (int m = length; m < cycles && match; m++)
-        match = shifted_out[chain][m] == shifted_in[chain][m - length];
+      for (int unsigned m = shift; m < cycles && match; m++)
+        match = sampled[m][chain] === applied[m - shift][chain];
       if (match) begin
-        $display("CHAIN %0d LENGTH %0d", chain, length);
-        return;
+        found++;
+        if (found == 1)
+          length = shift;
       end
     end
-    $display("CHAIN %0d BROKEN", chain);
+
+    if (found == 0)
+      $display("CHAIN %0d BROKEN", chain);
+    else if (found == 1)
+      $display("CHAIN %0d LENGTH %0d", chain, length);
+    else
+      $display("CHAIN %0d AMBIGUOUS %0d", chain, found);
   endtask
 
 endmodule
