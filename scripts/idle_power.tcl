@@ -12,7 +12,9 @@ foreach name {DB SPEF VCD SCOPE SDC} {
 # DESIGN
 read_db $::env(DB)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Sign-off and the flow read the platform's copy of the cell library, which
+# is an older revision than the kit's.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_1P_*x*_c2_bm_bist_typ_1p20V_25C.lib] {
   read_liberty $lib
 }
