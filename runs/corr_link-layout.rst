@@ -1,6 +1,96 @@
 corr_link from placement to GDS
 ===============================
 
+Build at the 54% outline
+------------------------
+
+The partition's core was sized again with a growth factor of 1.24, from the
+first build's 1.235 (425,704 um2 of cells placed from 344,629 um2
+synthesized). The core is 1,028.64 x 1,031.94 um and the die
+1,048.80 x 1,052.10 um (1.103 mm2 against the goal of 1.12 mm2). The RTL is
+unchanged for the partition. The whole flow ran with ``make link-views`` at
+8 threads, from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - utilization
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placed, ideal clock
+     - 27,454
+     - 50.8%
+     - +0.090 ns
+     - 0
+     - -0.257 ns
+   * - clock tree and repair
+     - 28,216
+     - 53.4%
+     - +0.110 ns
+     - 0
+     - +0.024 ns
+   * - global route
+     -
+     -
+     - -0.51 ns
+     - -14.30 ns
+     - -0.12 ns
+   * - global route, repaired
+     -
+     -
+     - -0.06 ns
+     - -0.20 ns
+     - -0.07 ns
+   * - routed, extracted
+     -
+     -
+     - -1.68 ns
+     - -3.72 ns
+     - -0.02 ns
+   * - after ECO round 1, extracted
+     -
+     -
+     - -0.03 ns
+     - -0.06 ns
+     - +0.01 ns
+   * - after ECO round 2, extracted
+     -
+     -
+     - +0.17 ns
+     - 0
+     - +0.03 ns
+   * - after the design-rule round, final
+     - 28,654
+     - 53.8%
+     - +0.169 ns
+     - 0
+     - +0.031 ns
+
+Global routing had no overflow (Metal2 52.2%, Metal3 45.2%, Metal4 19.6%,
+Metal5 10.2% of the derated resources), and 70 diodes cleared the antenna
+rule. The router ended every round with 0 violations. The extracted wires
+after routing showed one slow path that the estimates had missed, through
+placement buffers (``sg13g2_buf_1``) driving 0.2 pF in the replay code
+generator:
+
+::
+
+   7    0.22    1.40    1.28    3.19 ^ u_regen/u_replay_code/index[1]$_DFFE_PN0P_/Q
+   6    0.20    1.26    1.08    4.94 ^ u_regen/u_replay_code/place8025/X (sg13g2_buf_1)
+   1    0.17    1.68    1.93    6.87 v u_regen/u_replay_code/_1514_/Y (sg13g2_a21oi_1)
+                                 -1.68   slack (VIOLATED)
+
+The first ECO round's repair_design and resizing took it to -0.03 ns, and the
+second round to +0.17 ns. The design-rule round then read setup +0.169 ns and
+hold +0.031 ns on its own extracted wires, so the timing round that follows
+it saved the database unchanged.
+
+First build (51.5%)
+-------------------
+
 The placed partition (27,335 cells, 48.5% utilization) was taken through the
 clock tree, global and detailed routing, an ECO on extracted parasitics and
 fill, with ``make link-final`` at 4 threads. The flow's setup figures are at
@@ -67,7 +157,7 @@ clean. The core holds 425,704 um2 of cells in 1.106 mm2, and the die is
 1.153 mm2.
 
 SRAM clocks
------------
+~~~~~~~~~~~
 
 The tree builder put both SRAMs on a macro tree of their own, apart from the
 2,621 registers behind the root gate. At global route that tree clocked the
@@ -110,7 +200,7 @@ buffer earlier, which helps the read paths and the input hold at once, at the
 cost of setup on the SRAM inputs.
 
 ECO
----
+~~~
 
 Extraction after routing showed one path that the estimates had not, a long
 routed wire on a weak gate in the replay code generator:
@@ -135,7 +225,7 @@ design rules with 20% margins and setup with 0.15 ns, and routes again the
 they are routed, which is why the margins are wide.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole run of ``signoff/corr_link.toml`` (``make signoff-link``, -j 4) on
 the database of the first ECO took 30 minutes, DRC 28 of them, and ended
@@ -179,7 +269,7 @@ The gate simulation fails on the synthesized netlist as well, and only from
 some initial register values, so it does not come from the layout.
 
 Open items of the first pass
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These were the open items of the first pass; the rebuild below closes them.
 
@@ -210,7 +300,7 @@ were first written from the clock tree database and then from the final one.
 They use the flow's extraction, scaled by corner as sign-off scales it.
 
 Rebuild at RTL 397cea7
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Commit 397cea7 changed only assertions, but the synthesized netlist is not
 the same (ABC maps the renumbered design differently; 43 more cells in the

@@ -3,18 +3,18 @@ corr_link,bench_cycles_per_sample,4
 corr_link,bench_samples_lost,0
 corr_link,bench_workload_end_ns,318034
 corr_link,bench_workload_start_ns,19749.8
-corr_link,cell_area_um2,426406
-corr_link,core_area_um2,1.10666e+06
-corr_link,die_area_um2,1.15354e+06
+corr_link,cell_area_um2,425651
+corr_link,core_area_um2,1.05761e+06
+corr_link,die_area_um2,1.10344e+06
 corr_link,excepted_endpoints,0
 corr_link,exceptions,2
-corr_link,hold_slack_ns,0.037403
+corr_link,hold_slack_ns,0.035538
 corr_link,period_ns,7.518
-corr_link,power_mw,32.3404
-corr_link,setup_slack_ns,0.173056
+corr_link,power_mw,32.3415
+corr_link,setup_slack_ns,0.168709
 corr_link,synth_cells,26329
 corr_link,timed_endpoints,12967
-corr_link,wire_length_um,1.28775e+06
+corr_link,wire_length_um,1.29734e+06
 dinard_corr,bench_cycles_per_sample,4
 dinard_corr,bench_samples_lost,0
 dinard_corr,bench_workload_end_ns,318034

@@ -34,6 +34,8 @@ if {[catch {read_vcd -scope $::env(SCOPE) $::env(VCD)} message]} {
   give_up "read_vcd: $message"
 }
 
+report_activity_annotation
+
 # POWER
 # Standard cells are the total less macros and pads.
 sta::redirect_string_begin
