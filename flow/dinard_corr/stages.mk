@@ -110,13 +110,14 @@ $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_final.tcl,$(TOP_DIR),ECO_FROM=eco2 ECO_TO=eco3,eco3)
 
 # A timing round follows the design-rule round where that round's extracted
-# timing fails. Where it passes, the round saves the database unchanged.
+# timing fails. Where it passes, the round saves the database unchanged. The
+# top's round also clocks late delay lines early.
 $(TOP_DIR)/eco4.sig: $(TOP_DIR)/eco3.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/scripts/eco_timing.tcl $<)
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_timing.tcl $<)
 
 $(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco3,extract4)
-	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco3 ECO_TO=eco4,eco4)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco3 ECO_TO=eco4,eco4)
 
 $(TOP_DIR)/finish.sig: $(TOP_DIR)/eco4.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
