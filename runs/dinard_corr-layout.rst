@@ -1,5 +1,165 @@
-dinard_corr from placement to routing
-=====================================
+dinard_corr from placement to GDS
+=================================
+
+Closure build
+-------------
+
+The top was built again from the RTL of commit 33958a8 (clock gates on the
+spine's enable-loaded registers, registered write strobes in the register
+file) against the partition views of the 54% build, with ``make top-final``
+at 8 threads. The die is 2,199.36 x 2,706.48 um (5.95 mm2 against the goal
+of 6.03 mm2). Setup is read at the slow corner and hold at the fast one; from
+the routed database on, on extracted wires scaled by corner as sign-off
+scales them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placed, ideal clock
+     - 19,295
+     - -0.394 ns
+     - -2.15 ns
+     - -0.565 ns
+   * - clock tree and repair
+     - 21,416
+     - -0.020 ns
+     - -0.03 ns
+     - +0.005 ns
+   * - global route
+     -
+     - -1.50 ns
+     - -81.96 ns
+     - -0.10 ns
+   * - global route, repaired
+     -
+     - -0.41 ns
+     - -4.36 ns
+     - +0.03 ns
+   * - routed, extracted
+     - 22,425
+     - -1.38 ns
+     - -24.50 ns
+     - -0.39 ns
+   * - after ECO round 1, extracted
+     - 22,673
+     - -0.74 ns
+     - -1.92 ns
+     - -0.02 ns
+   * - after ECO round 2, extracted
+     - 22,695
+     - -0.19 ns
+     - -0.40 ns
+     - +0.03 ns
+   * - after the design-rule round, extracted
+     - 22,707
+     - -0.19 ns
+     - -0.40 ns
+     - +0.03 ns
+   * - after the timing round, final
+     - 22,710
+     - +0.035 ns
+     - 0
+     - +0.028 ns
+
+Global routing had no overflow (Metal2 24.1%, Metal3 35.8%, Metal4 9.5%,
+Metal5 21.8%, TopMetal1 15.9%), and every detailed route ended with 0
+violations.
+
+The routed wires showed two slow paths that the estimates had missed. The
+enable of link 3's held-half gate comes from the partition's ``lb_ack``
+(3.5 ns after the clock) through the register file's response decode, and a
+``nor2_1`` drove 0.24 pF to the gate:
+
+::
+
+   2    0.12    0.79    3.51    4.76 ^ u_link0/lb_ack (corr_link)
+   1    0.24    2.97    2.39   10.20 ^ u_regs/u_file/_3628_/Y (sg13g2_nor2_1)
+                                -1.38   slack (VIOLATED)   u_regs/u_file/g_link[3].u_high_gate/u_gate/GATE
+
+The first ECO round resized and buffered it. The second miss was the delay
+line of stage 0, which the tree clocked 0.39 ns after the BIST register that
+captures its read data (3.25 ns against 2.86 ns), so its 5.45 ns read left
+-0.19 ns after the second round:
+
+::
+
+   3.25 ^ g_stage[0].u_stage/u_delay/genblk1.g_256x32.u_ram/A_CLK
+   5.49    8.74 ^ .../A_DOUT[26]
+   -0.19   slack (VIOLATED)   u_mbist/g_line[0].u_march/group_bad[3]$_DFF_PN0_/D
+
+The design-rule round left it, so the timing round that now follows it ran.
+It gave that SRAM a clock buffer of its own beside its pins, fed two levels
+above its branch (``flow/dinard_corr/eco_timing.tcl``), repaired setup and
+hold, and routed 76 changed nets again. The finish stage then read setup
++0.035 ns and hold +0.028 ns on its own extraction.
+
+The lockup latches now take the ungated clock at its port net before the
+tree is built. In the first build the tail flop of chain 2 was a loop-engine
+register, and its latch hung on the gated loop-engine tree 910 um away.
+
+Cell growth
+~~~~~~~~~~~
+
+The cells of each final database are counted by the step that added them,
+from their names (``scripts/cell_growth.tcl``; fill and decap cells left
+out). The synthesized count is after ABC's buffers are removed and tie cells
+added at the floorplan, less the tie cells that scan replacement removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - first build (397cea7)
+     - closure build (33958a8)
+   * - synthesized logic, at the floorplan
+     - 17,973
+     - 16,368
+   * - synthesized logic, final
+     - 17,541
+     - 15,946
+   * - fanout buffer trees of placement repair
+     - 2,907
+     - 3,138
+   * - other design-rule repair
+     - 1,197
+     - 755
+   * - port buffers
+     - 140
+     - 140
+   * - clock tree
+     - 711
+     - 995
+   * - hold buffers
+     - 490
+     - 759
+   * - antenna diodes
+     - 882
+     - 920
+   * - timing repair
+     - 38
+     - 47
+   * - scan lockups and ties
+     - 10
+     - 10
+   * - total
+     - 23,916
+     - 22,710
+
+The registers behind the new clock gates lost their enable multiplexers, so
+the synthesized logic is 1,595 cells smaller. The gated branches add 284
+clock-tree cells. The hold buffers grew by 269, which we have not traced to
+particular paths. The largest growth in both builds is the buffer trees that
+placement repair builds for Liberty's fanout limit of 8, which the closure
+changes did not touch.
+
+First build
+-----------
+
 
 The top was synthesized and placed again on the RTL of commit 09d1fd9
 (``make top-place``, 4 threads) and taken through the clock tree and global
@@ -65,7 +225,7 @@ the loop engine's adder paths (``u_loop/state[15]`` to ``car_rate[26]``,
 49 diodes, beside the 825 diodes placed at the partitions' edges.
 
 Loop engine paths
------------------
+~~~~~~~~~~~~~~~~~
 
 The first placement of this pass missed by 1.37 ns on the loop engine, which
 holds one shared 34-bit adder behind a four-way link select and a state
@@ -101,7 +261,7 @@ engine on the first RTL, 27 of them in one row. They are now removed before
 hold repair, which gained 0.07 ns of WNS there and halved TNS.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree builder took the four partitions' ``clk`` pins as macro sinks with
 the insertion delay of their views (1.73 ns at the slow corner) and hung two
@@ -113,7 +273,7 @@ spine's registers were clocked 2.69 to 3.06 ns after the clock pin at the
 slow corner, and the partitions' registers at 3.26 ns.
 
 Global-route resources
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's routing adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15
 above) starved the top. Every net between the spine's two strips passes
@@ -145,7 +305,7 @@ Both were run on the clock-tree database of RTL f635d74. The top keeps the
 flow's 0.3 on every layer.
 
 Detailed routing
-----------------
+~~~~~~~~~~~~~~~~
 
 The first detailed route cleared Metal2 by its fourth pass but then stalled:
 
@@ -192,7 +352,7 @@ Antenna repair on the routed wires then found 23 nets over the ratio and
 added 45 diodes, which costs another detailed route.
 
 What was open after the first route
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The detailed route after the last diodes, fill, the final database and the
   GDS were still running when this record was written (``make signoff-top``,
@@ -204,7 +364,7 @@ What was open after the first route
   second route's first pass, with the TopMetal1 change alone.
 
 Detailed routing and GDS
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock-tree database of RTL 09d1fd9 was routed again (``route.tcl`` and
 ``finish.tcl`` run through ``flow/stage.mk`` at 8 threads, outside make,
@@ -234,7 +394,7 @@ hold misses by 0.138 ns. Sign-off's own extraction and its whole run were not
 made in this pass, and the DRC deck has not been run on the GDS yet.
 
 Partial sign-off run of the routed top
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/dinard_corr.toml --only slack,corners,parasitics,clocks,electrical,routing,placement,macros,grid,antenna,structure``
 on the final database, with sign-off's own extraction:
@@ -259,7 +419,7 @@ partitions. These are listed in the pending file. Power, IR drop, DRC, LVS,
 gate simulation, equivalence and the own checks on final data were not run.
 
 Rebuild at RTL 397cea7
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The partition was rebuilt first (``runs/corr_link-layout.rst``), and the
 top was run again from synthesis with the partition's final views, through
@@ -373,7 +533,7 @@ repair_timing could not rebuffer ``_4454_`` and ``_4811_``
 0.8 ns, so the slow-driver buffers of a further round would take them.
 
 Sign-off and own checks of the rebuild
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/dinard_corr.toml --record`` on the final database
 (second of two runs, see ``runs.rst``):
