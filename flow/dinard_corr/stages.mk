@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco4.odb
+top-eco: $(TOP_DIR)/eco5.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -119,7 +119,16 @@ $(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco3,extract4)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco3 ECO_TO=eco4,eco4)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco4.odb FORCE
+# Registers that the tree builder left on clock trunks move to the nearest
+# leaf, and timing is repaired after the move.
+$(TOP_DIR)/eco5.sig: $(TOP_DIR)/eco4.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_clock.tcl $<)
+
+$(TOP_DIR)/eco5.odb: $(TOP_DIR)/eco5.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco4,extract5)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_clock.tcl,$(TOP_DIR),ECO_FROM=eco4 ECO_TO=eco5,eco5)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco5.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig
