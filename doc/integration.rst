@@ -9,24 +9,43 @@ the Dinard-CORR design plan.
 Hand-off views
 --------------
 
+``make handoff`` gathers the views from the final databases and the sign-off
+runs into ``build/handoff`` and reads each of them back in a fresh session.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - ``dinard_corr``
+     - ``corr_link``
    * - GDS
-     - the top with the partitions and SRAMs merged
+     - the top with the four partitions and the delay-line SRAMs merged
+     - the partition with its two SRAMs
    * - LEF
-     - abstract with pins, obstructions and the TopMetal2 supply straps
+     - abstract with pins, obstructions and the VDD and VSS pins on
+       TopMetal2
+     - abstract with the supply pins on TopMetal1, as the top reads it
    * - Liberty
-     - one model per corner (slow, typical, fast)
+     -
+     - one model per corner (slow, typical, fast), each written in a session
+       of its own
    * - netlist
-     - Verilog netlist of each level with its SPEF
+     - final netlist with scan
+     - final netlist with scan
+   * - SPEF
+     - slow, typical and fast, as sign-off timed them
+     - slow, typical and fast
    * - SDC
-     - one file per mode (``func``, ``shift``)
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
 
-Figures that rest on an abstract or typical-only SRAM model are marked as
-estimates in the run records.
+The read-back times the top's netlist with its SPEF, the partition's Liberty
+and each SDC at the slow and fast corners and compares setup and hold with
+the sign-off run, within 2% of the period. It also checks each abstract's pins
+against the GDS labels. Sign-off turns on the recovery, removal and
+clock-gating checks, which an SDC cannot carry, so integration must turn them
+on as well. The netlists are those of the final databases and hold the fill
+cells.
 
 Clocks and resets
 -----------------

@@ -4,6 +4,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
@@ -82,7 +83,7 @@ def stdcell_power(scratch, name, database, spef, sdc, vcd, scope, libraries=""):
     instances = scratch / f"{name}.instances.txt"
     environment = dict(os.environ, DB=str(database), SPEF=str(spef), SDC=str(sdc), VCD=str(vcd),
                        SCOPE=scope, EXTRA_LIBS=libraries, INSTANCES=str(instances))
-    output = run(["openroad", "-exit", "-no_init", "-threads", "4", str(PROJECT / "scripts/idle_power.tcl")],
+    output = run(["openroad", "-exit", "-no_init", "-threads", "1", str(PROJECT / "scripts/idle_power.tcl")],
                  scratch / f"{name}.power.log", 3600, environment)
     found = re.search(r"^STDCELL_W (\S+)$", output, re.M)
     if not found:
@@ -147,11 +148,15 @@ def main():
             scope = "dinard_corr_tb/dut"
             split[test] = {"top": {}, "partitions": {}}
             units[test] = {"top": {}, "partitions": {}}
-            results = [("top", stdcell_power(scratch, f"{test}_top", args.top_odb, top_spef,
-                                             "flow/constraints/dinard_corr.sdc", vcd, scope, views))]
-            for instance in PARTITIONS:
-                results.append(("partitions", stdcell_power(scratch, f"{test}_{instance}", args.link_odb, link_spef,
-                                                            "flow/constraints/corr_link.sdc", vcd, f"{scope}/{instance}")))
+            # The five sessions of a run read the same VCD side by side.
+            with ThreadPoolExecutor(max_workers=5) as pool:
+                jobs = [("top", pool.submit(stdcell_power, scratch, f"{test}_top", args.top_odb, top_spef,
+                                            "flow/constraints/dinard_corr.sdc", vcd, scope, views))]
+                for instance in PARTITIONS:
+                    jobs.append(("partitions", pool.submit(stdcell_power, scratch, f"{test}_{instance}", args.link_odb,
+                                                           link_spef, "flow/constraints/corr_link.sdc", vcd,
+                                                           f"{scope}/{instance}")))
+                results = [(level, job.result()) for level, job in jobs]
             power[test] = 0.0
             for level, (total, groups, by_unit) in results:
                 power[test] += total

@@ -53,9 +53,11 @@ foreach entry [trunk_registers] {
     incr x $register_x
     incr y $register_y
   }
+  # An instance and a net of one name share one entry of a SPEF's name map,
+  # and sign-off then reads the net as unannotated.
   incr leaves
   set name $::env(ECO_TO)_clock_leaf_$leaves
-  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf [odb::dbInst_create $block $leaf_master ${name}_buffer]
   set leaf_net [odb::dbNet_create $block $name]
   $leaf_net setSigType CLOCK
   $leaf setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
