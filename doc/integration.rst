@@ -110,43 +110,145 @@ Test
 ----
 
 ``scan_en`` and ``test_mode`` must be tied to 0 in functional use. Shift mode
-sets both to 1 and drives ``clk`` and ``apb_clk`` with the shift clock.
-``scan_in[4:0]`` and ``scan_out[4:0]`` carry five chains, 0 to 3 on ``clk``
-and 4 on ``apb_clk``. Memory BIST is started through the ``TEST`` register
-in ``func`` mode and is refused while a link is enabled. It is destructive,
-so the code memories must be loaded again afterwards.
-
-Power
------
-
-The block is fed from the chip's core ring on TopMetal2, through five taps
-per rail.
+sets both to 1 and drives ``clk`` and ``apb_clk`` with the shift clock
+(25 MHz). ``test_mode`` holds the internal resets released and opens every
+clock gate.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - tap heights from the south edge
-   * - west
-     - 1/4, 1/2 and 3/4 of the height
-   * - east
-     - 1/3 and 2/3 of the height
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk``
+     - 3,432 (4 x 666 in the partitions, 768 in the top)
+   * - 1 to 3
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - ``clk``
+     - 3,437 each (4 x 667 in the partitions, 769 in the top)
+   * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - ``apb_clk``
+     - 90
 
-IR drop, current density and idle power are handed over with the bench run
-behind each figure (``workload`` for peak, ``idle`` for idle).
+Each chain passes chain k of ``u_link0`` to ``u_link3`` and then its top
+segment, and every segment ends on a lockup latch. Memory BIST is started in
+``func`` mode by writing ``TEST.BIST_START``, and is refused while a link is
+enabled. It runs March C- on all twelve macros (2,563 cycles of ``clk`` on a
+256-word macro, 643 on a 64-word one) and reports in ``TEST.BIST_FAIL``.
+BIST is destructive, so the code memories must be loaded again afterwards.
+
+Power
+-----
+
+The block is fed from the chip's core ring on TopMetal2 through five taps
+per rail. The chip must not route over the block on TopMetal2, which carries
+the block's straps, or on TopMetal1 and below, which the block uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - west edge (x = 1.0 um), heights
+     - east edge (x = 2,198.4 um), heights
+   * - VDD
+     - 682.8, 1,342.8, 2,002.8 um
+     - 922.8, 1,822.8 um
+   * - VSS
+     - 652.8, 1,372.8, 2,032.8 um
+     - 892.8, 1,792.8 um
+
+Figures and their workloads
+---------------------------
+
+Every figure below comes from the closure build (the partition built with
+the flow of commit 33958a8, the top with that of 346ed40), on the final
+netlists with their
+extracted parasitics. Peak load is the bench run ``workload`` (four links
+tracking, cancellation on, full-scale noise-like samples; 420.1 us of
+simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
+Idle load is the bench run ``idle`` (links disabled, samples arriving, APB
+live; 178 us, 23,676 cycles of ``clk``). Activity comes from simulations
+without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - source, corner and activity
+   * - static IR drop at peak, top
+     - 0.563% (VDD), 0.540% (VSS)
+     - 1.0%
+     - sign-off's ``ir`` check at the typical corner, fed at the five taps
+       per rail, on the ``workload`` activity (100% of 76,814 pins
+       annotated)
+   * - static IR drop at peak, partition
+     - 0.060% (VDD), 0.061% (VSS)
+     - 0.6%
+     - the partition's own run, fed over its TopMetal1 pins
+   * - static IR drop, both levels at 1.25 x peak
+     - 0.778% (VDD), 0.752% (VSS)
+     - 2%
+     - ``scripts/ir_share.py``, the sum of the two levels' drops
+   * - current density, worst stripe
+     - 36.8% (a Metal1 rail, 0.13 mA); TopMetal2 23.2%, TopMetal1 11.1%,
+       the partitions' TopMetal1 straps 10.2%, Metal5 2.9%
+     - 70% of the DC limit at 125 C
+     - ``scripts/current_density.py`` on the top run's currents at 1.25 x
+       peak, every stripe and via of both levels
+   * - current density, worst via
+     - TopVia2 7.6% (35 cuts, 21.4 mA), Via1 to Via4 5.7%, TopVia1 4.1%
+     - 70%
+     - as above
+   * - current density, partition alone
+     - 19.9% (a Metal1 rail)
+     - 70%
+     - the partition's own run
+   * - workload power
+     - top 146.9 mW, each partition 32.3 mW of it
+     -
+     - sign-off's ``power`` check, typical corner
+   * - idle standard-cell power
+     - 12.6% (18.0 mW at idle against 142.6 mW under the workload)
+     - 15% of full load
+     - ``scripts/idle_power.py``, typical corner, macros excluded
+   * - memory BIST
+     - all 12 macros pass March C- started from ``TEST`` (2,563 cycles of ``clk`` with ``A_BIST_EN`` high on a 256-word macro, 643 on a 64-word one); in 12 runs with one stuck bit each, ``BIST_FAIL`` names exactly the macro with the fault
+     -
+     - ``make handoff`` (``scripts/bist_final.py``, Verilator on the
+       hand-off netlists)
+   * - scan shift
+     - 5 chains, 13,833 of 13,833 flops shifted at their traced lengths
+     -
+     - ``scripts/check_scan.py`` on the final netlists, zero-delay
+       Verilator
+
+At idle the top's own cells draw 13.3 mW, most of it (8.5 mW) in the clock
+tree up to the clock gates, and the four partitions 4.7 mW behind their
+closed root gates. The split by level, unit and group is in the idle-power
+run record.
 
 Outline and pins
 ----------------
 
-The outline is 2,248.3 um wide by 2,751.8 um high. Sample, APB and test
-pins are on the west edge at the height of the spine, and the residual pins
-are on the east edge. The partition side, and with it the outline, is
-corrected once after the first full pass, so the final figures come with the
-LEF.
+The outline is 2,199.36 um wide by 2,706.48 um high (5.95 mm2). The
+partitions are placed in two rows of two, the upper row (``u_link1``,
+``u_link3``) mirrored about the x axis so that every partition's pins face the
+spine. Sample, APB and test pins are on the west edge at the height of the
+spine, and the residual pins are on the east edge.
 
 Open items
 ----------
 
-- The specification asks for a 2:1 outline. It cannot be met with square
-  partitions in two rows of two around a horizontal spine, so the die stays
-  1.22 times as high as it is wide and the item is listed as unmet.
+- The 2:1 outline is unmet: the die is 1.23 times as high as it is wide
+  (design review R10). The die-area goals of both levels are met.
+- The top's spine rows hold 61.8% of cells at the end of the flow against
+  the 50% +- 10 points that the spine was sized for at placement.
+- The top's recorded DRC runs the kit's main rules. The extra rules run in
+  full on the partition. The kit's density rules are run at neither level
+  (fill cells, no metal fill).

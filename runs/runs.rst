@@ -102,6 +102,26 @@ the tool's lines, the diagnosis and the fix.
      - 0 (router, KLayout main rules)
      - 418,606
 
+   * - corr_link, closure build at 54% (``corr_link-layout.rst``)
+     - 33958a8 (partition RTL as 397cea7)
+     - GDS, whole sign-off run and release run: ``SIGNOFF PASS``
+     - +0.169 ns
+     - 0
+     - +0.036 ns
+     - 0
+     - 0 (router, KLayout main and extra rules)
+     - 425,651
+
+   * - dinard_corr, closure build (``dinard_corr-layout.rst``)
+     - 33958a8
+     - GDS, whole sign-off run and release run: ``SIGNOFF PASS``
+     - +0.034 ns
+     - 0
+     - +0.027 ns
+     - 0
+     - 0 (router, KLayout main rules)
+     - 425,332
+
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
 rebuild from the synthesis of 397cea7 passed every check of ``signoff run
@@ -123,3 +143,26 @@ and 0.59% on VSS against the top's 1.0%, 157.5 mW in the workload with the
 four partitions at 32.34 mW each, DRC (main rules) and LVS clean with the
 partitions taken from their own run, equivalence and the RTL match passed.
 Its figures are in ``signoff.csv``.
+
+The closure build started from commit 33958a8, which added the spine's clock
+gates and the registered write strobes, and from the partition at 54%. The
+partition's whole run (``signoff run signoff/corr_link.toml --record``) and
+its release run (``--release``) both ended ``SIGNOFF PASS``: setup +0.169 ns,
+hold +0.036 ns, 32.3 mW, die 1,103,442 um2 within its goal.
+
+The top's closure build took four sign-off runs of ``signoff run
+signoff/dinard_corr.toml --record`` on successive final databases. The first
+failed only the clock slew limit: ten registers hung on clock trunk nets,
+one of them 840 um from its driver (250 ps against 150 ps). The clock-sink
+ECO round moved them onto the trunks' own leaves, and the second run failed
+only Liberty's fanout limit on two of those leaves (11 and 9 against 8).
+With a new leaf buffer for each trunk's registers, the third run failed
+parasitics and was stopped there: each new buffer and its net had one name,
+which sign-off's SPEF name map could not tell apart. With separate names, the fourth run
+(``make`` at commit 346ed40) ended ``SIGNOFF PASS`` with 30 checks passed,
+goals included: setup +0.034 ns, hold +0.027 ns, clock slew 138.4 ps, IR drop
+0.563% (VDD) and 0.540% (VSS) against 1.0%, 146.9 mW in the workload with
+the partitions, DRC (main rules) and LVS clean, die 5,952,524 um2 against
+6,030,000 um2. Its figures are in ``signoff.csv``. The release run
+(``--release``) of the same database ended ``SIGNOFF PASS`` with 31 checks
+passed.

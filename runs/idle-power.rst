@@ -1,0 +1,108 @@
+Idle power
+==========
+
+The specification allows the standard cells 15% of their full-load power at
+idle (links disabled, samples arriving, APB live). ``scripts/idle_power.py``
+runs the bench's ``idle`` and ``workload`` runs on the final netlists of both
+levels, reads each level's activity at the typical corner with its extracted
+parasitics, and leaves the SRAMs out.
+
+The first build read 19.2% (29.8 mW at idle against 155.3 mW). Split by
+unit, the top's own cells drew 25.2 mW at idle and 26.3 mW under the
+workload, so the spine's registers were clocked the same whether the links
+ran or not. The clock tree of the top's free-running registers took
+12.1 mW, the register file 4.95 mW (888 flops) and each cancellation stage
+about 1.7 mW (235 flops). The partitions' root gates already held them at
+1.17 mW each.
+
+The RTL change of commit 33958a8 puts the spine's enable-loaded registers
+behind gates of their own (12 in the register file, 5 in each stage, listed
+in the plan's power intent). The closure build reads 12.6%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - idle (mW)
+     - workload (mW)
+     - share
+   * - first build (397cea7), top
+     - 25.2
+     - 26.3
+     -
+   * - first build, four partitions
+     - 4.7
+     - 129.1
+     -
+   * - first build, total
+     - 29.8
+     - 155.3
+     - 19.2%
+   * - closure build (33958a8), top
+     - 13.3
+     - 15.2
+     -
+   * - closure build, four partitions
+     - 4.7
+     - 127.5
+     -
+   * - closure build, total
+     - 18.0
+     - 142.6
+     - 12.6%
+
+The split of the closure build, from ``split.txt`` of the script's run (mW,
+typical corner). The groups come from report_power's rows, which give three
+digits, so they add up to within 0.3 mW of the totals above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - part
+     - idle
+     - workload
+   * - top
+     - clock network
+     - 8.690
+     - 9.370
+   * - top
+     - registers
+     - 4.067
+     - 4.820
+   * - top
+     - combinational logic
+     - 0.529
+     - 0.978
+   * - top
+     - leakage
+     - 0.006
+     - 0.006
+   * - partitions
+     - clock network
+     - 3.088
+     - 61.360
+   * - partitions
+     - registers
+     - 1.413
+     - 53.333
+   * - partitions
+     - combinational logic
+     - 0.146
+     - 13.040
+   * - partitions
+     - leakage
+     - 0.023
+     - 0.023
+
+By unit, the top's clock tree (8.47 mW idle, 9.13 mW workload) is now most
+of the idle power. It is the tree up to the gates and the buffers that the
+tree builder puts after them, which run with every clock. The register file
+draws 1.37 mW, each stage 0.56 to 0.62 mW (its sample path still loads one
+sample in four), the sample front end 0.56 mW and the partitions' ungated
+groups (``u_ctrl``) 1.17 mW in all. The loop engine and BIST draw 0.02 and
+0.11 mW.
+
+Gating the partitions' tree ahead of the root gate and the sample front end
+was not tried; the share met the 13.5% aimed at without them. Glitch power is
+left out, because the activity comes from simulations without cell delays.
