@@ -56,6 +56,16 @@ that commit, the top with the flow of 346ed40); their figures are in
 | idle standard-cell power | at most 15% of full load | 12.6% (18.0 mW idle against 142.6 mW in the workload, macros excluded); 19.2% in the first build (`runs/idle-power.rst`) | `scripts/idle_power.py` on both runs' final netlists |
 | power in the workload | | partition 32.3 mW; top 146.9 mW, the four partitions included | partition run, top run |
 
+## Release 1.0
+
+Release 1.0 is the build of RTL 33958a8 with the flow of commit 346ed40.
+Both levels are signed off: the whole sign-off run and the release run
+(`signoff run --release`) of each level end `SIGNOFF PASS` (partition 30 and
+top 31 checks passed), and `runs/signoff.csv` holds their figures. Not signed
+off, and listed in `signoff/pending`: the 2:1 outline, and the spine's
+utilization on the final database (an own check). The hand-off views come
+from `make handoff` on this build, and their read-back passes.
+
 ## RTL freeze
 
 The RTL is frozen at commit 09d1fd9 (see the plan's RTL freeze section). Later
