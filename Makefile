@@ -61,11 +61,15 @@ early-top: $(TOP_SYNTH)/1_2_yosys.v
 	tail -1 $(TOP_SYNTH)/logs/early.log | grep -q "^SIGNOFF PARTIAL "
 
 # SIGN-OFF
-# Every level is built to GDS and signed off, the partition first because
-# the top reads its final views and its own run. Each step is a make of its
-# own, so that the top picks up the partition's final database.
+# Every level is built to GDS and signed off. The partition is built first,
+# because the top reads its final views; its sign-off run then goes on beside
+# the top's flow. Each step is a make of its own, so that the views are
+# written from the partition's final database, which a make that starts
+# without it would not see. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-link
+	$(MAKE) link-final
+	$(MAKE) link-views
+	$(MAKE) -j2 signoff-link top-final
 	$(MAKE) signoff-top
 	$(MAKE) own-checks

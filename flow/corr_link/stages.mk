@@ -155,4 +155,4 @@ link-views: $(LINK_VIEW_DIR)/written
 .PHONY: signoff-link
 signoff-link: $(LINK_DIR)/final/final.odb
 	@mkdir -p $(LINK_DIR)/logs
-	signoff run signoff/corr_link.toml -j $(NUM_CORES) | tee $(LINK_DIR)/logs/signoff.log
+	signoff run signoff/corr_link.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) | tee $(LINK_DIR)/logs/signoff.log

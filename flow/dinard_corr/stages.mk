@@ -169,4 +169,4 @@ runs/dinard_corr.png: $(TOP_FINAL)/final.gds
 # SIGN-OFF
 .PHONY: signoff-top
 signoff-top: $(TOP_FINAL)/final.gds
-	signoff run signoff/dinard_corr.toml -j $(NUM_CORES) | tee $(TOP_DIR)/logs/signoff.log
+	signoff run signoff/dinard_corr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) | tee $(TOP_DIR)/logs/signoff.log
