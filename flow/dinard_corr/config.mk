@@ -28,12 +28,16 @@ export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 
 # Spine height. The top's own cells synthesize to 284,000 um2 (482,000 um2
-# less four delay lines of 49,500 um2), and scan, ties and repair bring them
-# to about 355,000 um2 once placed. At 50% the rows must hold 710,000 um2.
-# A row across the 2,175 um core holds 8,220 um2, and the delay-line band
-# with its halos takes 54 rows over 1,987 um, 405,000 um2. That needs 136
-# rows (514 um).
-export SPINE_ROWS = 136
+# less four delay lines of 49,500 um2); once placed they take 347,000 um2,
+# and the clock tree, hold buffers, antenna diodes and ECO rounds bring them
+# to 425,000 um2 at the end of the flow (closure build on RTL 33958a8). A row
+# across the 2,127 um core holds 8,040 um2, and the delay-line band with its
+# halos takes 54 rows over 1,987 um, 405,000 um2. At 136 rows (514 um) the
+# rows held 50% at placement and 62% at the end. 50% at the end would need
+# 156 rows and a die of 6.12 mm2, over its goal of 6.03 mm2; 145 rows
+# (548 um) are the most that the goal allows, for about 46% at placement
+# and 56% at the end.
+export SPINE_ROWS = 145
 
 # Module guides are sized for the strips' own utilization, so that neither
 # the guided modules nor the rest of the spine logic is crowded.
