@@ -157,6 +157,37 @@ particular paths. The largest growth in both builds is the buffer trees that
 placement repair builds for Liberty's fanout limit of 8, which the closure
 changes did not touch.
 
+Flat timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the closure build, the flat check (``scripts/flat_timing.tcl``, both final
+netlists with sign-off's SPEF) reads setup +0.017 ns at the slow corner where
+the top's sign-off run, which times each partition by its Liberty view, reads
++0.034 ns. The flat check's worst path is ``u_link0/lb_ack`` to
+``u_loop/update_count[3][0]``; sign-off reads the same path at +0.041 ns. Both
+reports of that path were compared stage by stage (sign-off's inputs read
+again in a session of their own, with ``report_checks -through
+u_link0/lb_ack``):
+
+- Every stage in the top, clock and data, agrees within 4 ps, and so do the
+  capture clock, uncertainty, pessimism removal and setup time.
+- The whole difference is in the partition's clock to ``lb_ack``: the view
+  gives 3.525 ns from the ``clk`` pin (arrival 4.771 ns), the flat netlist
+  4.791 ns at the same point, 20 ps later, and 3 ps more follow from the
+  slower edge into the next gate.
+- The partition alone, timed on its own SPEF with that load, gives 3.545 ns
+  from an ideal edge at ``clk``, and 3.577 ns with the 52 ps slew that the
+  top's clock has at the pin. Its first clock buffer takes 123 ps from an
+  ideal edge and 154 ps from that slew.
+
+So the view's clock-to-output arcs are characterized from an ideal edge at
+the partition's clock pin (their tables have an output-load axis only), and
+the top's clock slew at the pin makes every path launched in a partition
+about 20 to 30 ps slower than sign-off reads it. The flat check sees it and
+is the closer of the two for such paths; both pass. A view written with the
+top's clock slew set on ``clk`` would carry it into sign-off; that change was
+not made.
+
 First build
 -----------
 

@@ -116,8 +116,13 @@ The gating plan is entered in the design review as G1 to G5.
   of 8, the largest part of the growth from 16,368 cells at the floorplan to
   22,715 placed (`runs/dinard_corr-layout.rst`). It was not reduced.
 - Flat timing reads setup +0.017 ns at the slow corner where sign-off, which
-  times the partitions by their Liberty views, reads +0.034 ns. The
-  difference was not analysed.
+  times the partitions by their Liberty views, reads +0.034 ns. On the same
+  path the whole difference lies in the partition's clock-to-output arc: the
+  views are characterized from an ideal edge at the partition's clock pin,
+  and the top's clock reaches that pin with a 52 ps slew, which makes paths
+  launched in a partition 20 to 30 ps slower than sign-off reads them
+  (`runs/dinard_corr-layout.rst`, flat timing against sign-off). Both pass;
+  the views were not changed.
 - Mutants: the top's survivors (bit 4 of the early tap, which only a prompt
   the plan forbids would show, and two root-gate mutants that change power
   only) and the partition's are explained in `doc/verification.rst`. The
