@@ -92,6 +92,7 @@ The gating plan is entered in the design review as G1 to G5.
 | flat timing across the hierarchy, both final netlists with their SPEF, slow and fast corners, `func` and `shift` | pass: setup +0.017 ns (slow, `func`), hold +0.027 ns (fast) | `scripts/flat_timing.tcl` |
 | four-state run, no unknown control output after reset | pass on the RTL and on both final netlists | `scripts/check_xprop.py` |
 | floorplan rules on the final databases | partition pass (53.8%, 4 chains traced); top fails on the spine utilization, 61.8% against 50% +- 10 points, every other rule passes | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` |
+| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate | every check fails as its target expects | `make own-checks-negative` on the closure build's final data |
 | hand-off read-back and memory BIST on the hand-off netlists | pass: setup and hold of both levels at every corner and mode within 0.01 ns of sign-off, 149 and 196 pins against their GDS labels; March C- passes on all 12 macros and each injected fault names its macro | `make handoff` |
 
 ## Open items
@@ -127,9 +128,6 @@ The gating plan is entered in the design review as G1 to G5.
   the plan forbids would show, and two root-gate mutants that change power
   only) and the partition's are explained in `doc/verification.rst`. The
   root-gate mutants are caught by the clock-gate check, not by the bench.
-- The failure runs of the own checks (`make own-checks-negative`) were run
-  while the checks were written, on the first build's data, and not again
-  on this build.
 - The partition has about 10,000 more cells than planned, even at the
   smallest accepted tap count (`runs/trial-synthesis.rst`).
 
