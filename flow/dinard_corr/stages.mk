@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco5.odb
+top-eco: $(TOP_DIR)/eco6.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -128,7 +128,17 @@ $(TOP_DIR)/eco5.odb: $(TOP_DIR)/eco5.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco4,extract5)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_clock.tcl,$(TOP_DIR),ECO_FROM=eco4 ECO_TO=eco5,eco5)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco5.odb FORCE
+# The clock-sink round repairs timing before the moved registers' new leaf
+# nets have wires, so a timing round on its extracted wires follows it. It
+# saves the database unchanged where that timing passes.
+$(TOP_DIR)/eco6.sig: $(TOP_DIR)/eco5.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_timing.tcl $<)
+
+$(TOP_DIR)/eco6.odb: $(TOP_DIR)/eco6.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco5,extract6)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco5 ECO_TO=eco6,eco6)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco6.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig
