@@ -4,8 +4,8 @@ source [file dirname [info script]]/../scripts/eco_repairs.tcl
 # TIMING ROUND
 # Runs after the design-rule round, on that round's extracted wires. Where
 # setup and hold already pass, the database is saved unchanged. Otherwise
-# the delay lines whose read paths miss setup get an early clock, timing is
-# repaired and design rules again after it, and the changed nets are routed
+# the delay lines whose read paths miss setup get an early clock, design
+# rules and then timing are repaired, and the changed nets are routed
 # again. The finish stage extracts the result and reports its timing.
 set before [start_eco_round]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
@@ -30,8 +30,11 @@ if {$setup >= 0 && $hold >= 0} {
       early_macro_clock $inst {A_CLK A_BIST_CLK} 2 sg13g2_buf_16
     }
   }
-  repair_timing -setup_margin 0.05 -hold_margin 0.02 -repair_tns 100 -verbose
+  # Design rules are repaired first: after repair_timing, repair_design
+  # failed to build a net's tree from the incremental global route
+  # (RSZ-0074) on the round after the clock-sink round.
   repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup_margin 0.05 -hold_margin 0.02 -repair_tns 100 -verbose
   puts "Buffered [buffer_slow_macro_inputs 0.45 sg13g2_buf_4] delay-line inputs."
   finish_eco_round $before
 }
