@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco7.odb
+top-eco: $(TOP_DIR)/eco8.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -147,7 +147,15 @@ $(TOP_DIR)/eco7.odb: $(TOP_DIR)/eco7.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco6,extract7)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_inputs.tcl,$(TOP_DIR),ECO_FROM=eco6 ECO_TO=eco7,eco7)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco7.odb FORCE
+# A last timing round on the extracted wires of the partition-input round.
+$(TOP_DIR)/eco8.sig: $(TOP_DIR)/eco7.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_last.tcl $<)
+
+$(TOP_DIR)/eco8.odb: $(TOP_DIR)/eco8.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco7,extract8)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_last.tcl,$(TOP_DIR),ECO_FROM=eco7 ECO_TO=eco8,eco8)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco8.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig
