@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco8.odb
+top-eco: $(TOP_DIR)/eco9.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -155,7 +155,15 @@ $(TOP_DIR)/eco8.odb: $(TOP_DIR)/eco8.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco7,extract8)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_last.tcl,$(TOP_DIR),ECO_FROM=eco7 ECO_TO=eco8,eco8)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco8.odb FORCE
+# Gate pins that still break an antenna rule get a buffer beside them.
+$(TOP_DIR)/eco9.sig: $(TOP_DIR)/eco8.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_antenna.tcl $<)
+
+$(TOP_DIR)/eco9.odb: $(TOP_DIR)/eco9.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco8,extract9)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_antenna.tcl,$(TOP_DIR),ECO_FROM=eco8 ECO_TO=eco9,eco9)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco9.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig
