@@ -655,7 +655,7 @@ handshake leaves at least three core cycles between the acknowledge of one
 access and the decode of the next, so the delay is never seen at the APB.
 
 Supply comes from the core ring on TopMetal2 through five taps per rail.
-On the 2,706 um die derived below they sit on the TopMetal2 straps nearest
+On the 2,740 um die derived below they sit on the TopMetal2 straps nearest
 these heights:
 
 .. list-table::
@@ -745,8 +745,13 @@ about 304,000 um2, and two strips of about 150 um across the 2,030 um core
 width give 609,000 um2.
 With the delay-line row and its halos (199 um) the spine is about 500 um
 high. The first synthesis gave 284,000 um2 of the top's own cells, about
-355,000 um2 once placed, so the spine has 136 rows (514 um) and its strips
-placed at 49.7%.
+355,000 um2 once placed, which gave 136 rows (514 um), and the strips
+placed at 49.7%. The closure build then ended at 425,000 um2 of the top's
+cells: the clock tree, hold buffers, antenna diodes and ECO rounds added 11
+points after placement, and the rows held 61.8% at the end against the 50%
++- 10 points that the floorplan check allows. The spine therefore has 145
+rows (548 um), the most that the die-area goal allows; 50% at the end would
+need 156 rows and a die of 6.12 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +763,8 @@ placed at 49.7%.
      - 36 + 1,048.8 + 29.8 + 1,048.8 + 36
      - 2,199.4
    * - height
-     - 37.8 + 1,052.1 + 6.3 + 514.1 + 3.8 + 1,052.1 + 2.5 + 37.8
-     - 2,706.5
+     - 37.8 + 1,052.1 + 6.3 + 548.1 + 3.8 + 1,052.1 + 2.5 + 37.8
+     - 2,740.5
 
 The spine starts on the row grid at least one row above the lower
 partitions (6.3 um) and the upper partitions start one row above the spine
@@ -768,8 +773,8 @@ partition's edge the last rail shorted VDD to the partition's Metal1
 obstruction, and 2.5 um from the lower partitions the first rail got no via
 stacks, because the TopMetal1 straps keep their spacing from the partitions'
 obstruction. The core is rounded up to whole rows and the channel down to
-the site grid. The die is 5.95 mm2 (the outline goal is 6.03 mm2), 1.23
-times as high as it is wide. The sample, APB and test pins
+the site grid. The die is 6,027,346 um2 (the outline goal is 6,030,000
+um2), 1.25 times as high as it is wide. The sample, APB and test pins
 are on the west edge at the spine and the residual on the east edge. Top
 signals use layers up to TopMetal1, and TopMetal2 carries power only.
 TopMetal2 straps run east to west from the feed taps. A wide TopMetal1 trunk

@@ -1,6 +1,19 @@
 corr_link from placement to GDS
 ===============================
 
+Release build
+-------------
+
+``make signoff NUM_CORES=8`` from a clean checkout of commit 9c3d26d, on a
+new machine with an empty build folder, built the partition again from
+synthesis. Every stage reported the figures of the build at the 54%
+outline below (placed 27,454 cells at 50.8%, setup +0.090 ns; clock tree
+28,216 cells, setup +0.110 ns, hold +0.024 ns), and the final database gave
+the same sign-off figures: setup +0.169 ns, hold +0.036 ns, 28,654 cells,
+53.8%, 32.3 mW. Its whole run (``signoff run signoff/corr_link.toml
+--record``) ended ``SIGNOFF PASS`` with 29 checks passed, and its release
+run (``--release``) with 30.
+
 Build at the 54% outline
 ------------------------
 

@@ -19,16 +19,16 @@ dinard_corr,bench_cycles_per_sample,4
 dinard_corr,bench_samples_lost,0
 dinard_corr,bench_workload_end_ns,318034
 dinard_corr,bench_workload_start_ns,19749.8
-dinard_corr,cell_area_um2,425332
-dinard_corr,core_area_um2,5.59683e+06
-dinard_corr,die_area_um2,5.95252e+06
+dinard_corr,cell_area_um2,430020
+dinard_corr,core_area_um2,5.6692e+06
+dinard_corr,die_area_um2,6.02735e+06
 dinard_corr,excepted_endpoints,338
 dinard_corr,exceptions,8
-dinard_corr,hold_slack_ns,0.027339
+dinard_corr,hold_slack_ns,0.00601
 dinard_corr,max_delays_ns,7.518
 dinard_corr,period_ns,7.518
-dinard_corr,power_mw,146.859
-dinard_corr,setup_slack_ns,0.034122
+dinard_corr,power_mw,147.236
+dinard_corr,setup_slack_ns,0.055661
 dinard_corr,synth_cells,17090
 dinard_corr,timed_endpoints,17057
-dinard_corr,wire_length_um,1.97046e+06
+dinard_corr,wire_length_um,1.87531e+06
