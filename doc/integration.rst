@@ -155,19 +155,18 @@ the block's straps, or on TopMetal1 and below, which the block uses.
      - west edge (x = 1.0 um), heights
      - east edge (x = 2,198.4 um), heights
    * - VDD
-     - 682.8, 1,342.8, 2,002.8 um
+     - 682.8, 1,342.8, 2,062.8 um
      - 922.8, 1,822.8 um
    * - VSS
-     - 652.8, 1,372.8, 2,032.8 um
-     - 892.8, 1,792.8 um
+     - 712.8, 1,372.8, 2,032.8 um
+     - 892.8, 1,852.8 um
 
 Figures and their workloads
 ---------------------------
 
-Every figure below comes from the closure build (the partition built with
-the flow of commit 33958a8, the top with that of 346ed40), on the final
-netlists with their
-extracted parasitics. Peak load is the bench run ``workload`` (four links
+Every figure below comes from the release build (the partition built from a
+clean checkout of commit 9c3d26d, the top with the flow of commit c699e20),
+on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
 tracking, cancellation on, full-scale noise-like samples; 420.1 us of
 simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
 Idle load is the bench run ``idle`` (links disabled, samples arriving, APB
@@ -182,27 +181,27 @@ without cell delays, so glitch power is left out.
      - limit
      - source, corner and activity
    * - static IR drop at peak, top
-     - 0.563% (VDD), 0.540% (VSS)
+     - 0.561% (VDD), 0.570% (VSS)
      - 1.0%
      - sign-off's ``ir`` check at the typical corner, fed at the five taps
-       per rail, on the ``workload`` activity (100% of 76,814 pins
+       per rail, on the ``workload`` activity (100% of 77,314 pins
        annotated)
    * - static IR drop at peak, partition
      - 0.060% (VDD), 0.061% (VSS)
      - 0.6%
      - the partition's own run, fed over its TopMetal1 pins
    * - static IR drop, both levels at 1.25 x peak
-     - 0.778% (VDD), 0.752% (VSS)
+     - 0.776% (VDD), 0.788% (VSS)
      - 2%
      - ``scripts/ir_share.py``, the sum of the two levels' drops
    * - current density, worst stripe
-     - 36.8% (a Metal1 rail, 0.13 mA); TopMetal2 23.2%, TopMetal1 11.1%,
-       the partitions' TopMetal1 straps 10.2%, Metal5 2.9%
+     - 29.2% (a Metal1 rail, 0.10 mA); TopMetal2 22.5%, TopMetal1 9.5%,
+       the partitions' TopMetal1 straps 10.0%, Metal5 3.4%
      - 70% of the DC limit at 125 C
      - ``scripts/current_density.py`` on the top run's currents at 1.25 x
        peak, every stripe and via of both levels
    * - current density, worst via
-     - TopVia2 7.6% (35 cuts, 21.4 mA), Via1 to Via4 5.7%, TopVia1 4.1%
+     - TopVia2 7.2% (35 cuts, 20.1 mA), Via1 to Via4 5.2%, TopVia1 4.9%
      - 70%
      - as above
    * - current density, partition alone
@@ -210,11 +209,11 @@ without cell delays, so glitch power is left out.
      - 70%
      - the partition's own run
    * - workload power
-     - top 146.9 mW, each partition 32.3 mW of it
+     - top 147.2 mW, each partition 32.3 mW of it
      -
      - sign-off's ``power`` check, typical corner
    * - idle standard-cell power
-     - 12.6% (18.0 mW at idle against 142.6 mW under the workload)
+     - 12.8% (18.3 mW at idle against 143.0 mW under the workload)
      - 15% of full load
      - ``scripts/idle_power.py``, typical corner, macros excluded
    * - memory BIST
@@ -228,7 +227,7 @@ without cell delays, so glitch power is left out.
      - ``scripts/check_scan.py`` on the final netlists, zero-delay
        Verilator
 
-At idle the top's own cells draw 13.3 mW, most of it (8.5 mW) in the clock
+At idle the top's own cells draw 13.6 mW, most of it (8.7 mW) in the clock
 tree up to the clock gates, and the four partitions 4.7 mW behind their
 closed root gates. The split by level, unit and group is in the idle-power
 run record.
@@ -236,7 +235,7 @@ run record.
 Outline and pins
 ----------------
 
-The outline is 2,199.36 um wide by 2,706.48 um high (5.95 mm2). The
+The outline is 2,199.36 um wide by 2,740.50 um high (6.03 mm2). The
 partitions are placed in two rows of two, the upper row (``u_link1``,
 ``u_link3``) mirrored about the x axis so that every partition's pins face the
 spine. Sample, APB and test pins are on the west edge at the height of the
@@ -245,10 +244,8 @@ spine, and the residual pins are on the east edge.
 Open items
 ----------
 
-- The 2:1 outline is unmet: the die is 1.23 times as high as it is wide
+- The 2:1 outline is unmet: the die is 1.25 times as high as it is wide
   (design review R10). The die-area goals of both levels are met.
-- The top's spine rows hold 61.8% of cells at the end of the flow against
-  the 50% +- 10 points that the spine was sized for at placement.
 - The top's recorded DRC runs the kit's main rules. The extra rules run in
   full on the partition. The kit's density rules are run at neither level
   (fill cells, no metal fill).

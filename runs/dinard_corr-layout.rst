@@ -1,6 +1,204 @@
 dinard_corr from placement to GDS
 =================================
 
+Release build
+-------------
+
+The release build is the closure build's RTL (33958a8) and partition with
+a spine of 145 rows (548 um) instead of 136, so that the spine's rows end
+the flow inside the 50% +- 10 points that the floorplan check allows (the
+closure build ended at 61.8%), and with the top's flow of commit c699e20.
+The die is 2,199.36 x 2,740.50 um, 6,027,346 um2 against the goal of
+6,030,000 um2. The partition was rebuilt by the same make from a clean
+checkout with the closure build's figures (setup +0.169 ns, hold
++0.036 ns, 28,654 cells); its whole run and its release run both ended
+``SIGNOFF PASS``.
+
+The top ran ``make signoff`` at 8 threads from a clean checkout of commit
+9c3d26d. Its first final database failed sign-off on slack alone, and the
+flat check failed on one scan crossing. Four ECO rounds were added to the
+flow for these (below), one commit at a time, and the build went on in
+copies of its folder, where make's content signatures redid only the
+stages whose inputs had changed: the timing round after the design-rule
+round ran again with its changed script and saved the same database, so
+the clock-sink round and every stage before it were kept. The last steps
+were ``make top-final``, ``make signoff-top SIGNOFF_FLAGS=--record``,
+``make -k -j3 own-checks NUM_CORES=4`` and ``make handoff``; the
+partition's whole run is the one that ``make signoff`` made on the same
+partition database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placed, ideal clock (spine rows at 45.0%)
+     - 19,197
+     - -0.319 ns
+     - -4.42 ns
+     - -0.564 ns
+   * - clock tree and repair
+     - 21,605
+     - -0.638 ns
+     - -15.32 ns
+     - +0.014 ns
+   * - global route
+     -
+     - -1.95 ns
+     - -133.35 ns
+     - -0.17 ns
+   * - global route, repaired
+     -
+     - -0.12 ns
+     - -0.55 ns
+     - +0.03 ns
+   * - routed, extracted
+     - 22,720
+     - -0.71 ns
+     - -2.54 ns
+     - -0.12 ns
+   * - after ECO round 1, extracted
+     - 22,871
+     - -0.02 ns
+     - -0.02 ns
+     - +0.01 ns
+   * - after ECO round 2, extracted
+     - 22,880
+     - +0.01 ns
+     - 0
+     - +0.03 ns
+   * - after the design-rule round, extracted (the timing round saved it unchanged)
+     - 22,880
+     - +0.006 ns
+     - 0
+     - +0.029 ns
+   * - after the clock-sink round, extracted (first final database)
+     - 22,892
+     - -0.075 ns
+     - -0.32 ns
+     - -0.046 ns
+   * - after the new timing round, extracted
+     - 22,896
+     - +0.01 ns
+     - 0
+     - +0.02 ns
+   * - after the partition-input round, extracted
+     - 22,960
+     - -0.024 ns
+     - -0.03 ns
+     - +0.019 ns
+   * - after the last timing round, extracted
+     - 22,963
+     - +0.056 ns
+     - 0
+     - +0.029 ns
+   * - after the antenna round, final
+     - 22,964
+     - +0.056 ns
+     - 0
+     - +0.029 ns
+
+Global routing had no overflow and every detailed route ended with 0
+violations.
+
+First final database
+~~~~~~~~~~~~~~~~~~~~
+
+The clock-sink round moved 11 registers from clock trunks to 8 new leaf
+buffers, and then repaired timing before the new leaf nets had wires
+(``no estimated parasitics``: the timer used wire load models for them). It
+believed +0.048 ns. The finish stage's extraction read setup -0.075 ns on
+the loop engine's update path and hold -0.046 ns on loop-engine registers
+that the register file feeds, the worst of them ``u_loop/gain_k1[6]``, a
+moved register now clocked 0.52 ns after its launch register. The whole sign-off run on that database (``signoff run
+signoff/dinard_corr.toml --record``) ended ``SIGNOFF FAIL`` with slack the
+only failure and 29 checks passed: setup -0.0751 ns on 7 of 7,048
+endpoints, hold -0.0708 ns on 4. Clock slew, the electrical limits, IR drop,
+DRC, LVS, equivalence and the die-area goal all passed. The own checks on it
+passed except flat timing: the spine's rows held 55.8% (fill left out),
+idle power read 12.8%, current density 29.3%, the IR share 0.788%, and all
+13,833 flops of the five chains shifted.
+
+Flat timing read -0.236 ns at the slow corner in ``func``, on a path that
+sign-off read at +0.324 ns:
+
+::
+
+   7.0720 v u_link0/scan_lockup_1/GATE_N (sg13g2_dllrq_1)
+   0.3742    7.4462 ^ u_link0/scan_lockup_1/Q (sg13g2_dllrq_1)
+   1.1068    8.5530 ^ u_link0/output9349/X (sg13g2_buf_1)      0.2355 pF, slew 1.4845
+   1.2784    9.8314 ^ u_link1/hold9048/X (sg13g2_dlygate4sd3_1)
+   -0.2364   slack (VIOLATED)   u_link1/sample_q[10]$_DFFE_PP_/SCD
+
+The scan chain crosses the spine from ``u_link0`` to ``u_link1``, and the
+partition's port buffer drives the 0.24 pF crossing with a 1.48 ns edge.
+The partition views give each input a scalar setup and hold time, taken
+with a sharp edge at the pin, so sign-off cannot see that the first gate
+behind ``scan_in[1]``, a hold buffer, takes 1.28 ns on that edge. A survey
+of the database found 59 nets that reach a partition input slower than
+0.5 ns: the eight scan crossings (1.03 to 1.49 ns) and sample, valid and
+write-data nets from the spine's registers (0.50 to 0.91 ns).
+
+The four rounds:
+
+- A timing round after the clock-sink round, on its extracted wires
+  (``flow/dinard_corr/eco_timing.tcl``, as after the design-rule round). It
+  swapped pins on four gates and added four hold buffers. Its first run
+  stopped with RSZ-0074: repair_design, run after repair_timing, could not
+  build a net's tree from the incremental global route. Run before
+  repair_timing it repaired 9 nets and the round completed; the order was
+  changed for both timing rounds.
+- A partition-input round (``flow/dinard_corr/eco_inputs.tcl``): every net
+  that reaches a partition input slower than 0.5 ns at the slow corner gets
+  a ``sg13g2_buf_8`` beside its driver that takes all its loads. It
+  buffered the 59 nets and routed 423 changed nets again, since
+  legalization moved neighbouring cells.
+- A last timing round (``flow/dinard_corr/eco_last.tcl``) on that round's
+  extracted wires, which read -0.024 ns on the loop engine's update path:
+  its ``xnor2_1`` drives 0.17 pF with a 2.2 ns edge, which repair_timing
+  could not rebuffer (RSZ-0075). The round put a ``sg13g2_buf_4`` beside
+  that gate for its loads (``buffer_slow_drivers``, as in the first two
+  rounds), swapped pins on two gates, added one hold buffer and read +0.056
+  ns after the route.
+- An antenna round (``flow/dinard_corr/eco_antenna.tcl``). Sign-off runs
+  on the partition-input round's database and on the last timing round's
+  were stopped once their antenna check had failed (on the first also
+  slack, -0.024 ns): the input of
+  ``g_stage[2].u_stage/out_i[8]``, at the end of a 257 um Metal2 wire from
+  its driver, kept a Metal2 ratio of 234 against 200 through the four
+  diodes that antenna repair had put beside it. The round puts
+  a ``sg13g2_buf_8`` beside each gate pin that still breaks a rule, so that
+  the long wire ends on the buffer's 3.2 times larger gate; after it the
+  router's check found no violation.
+
+Sign-off and own checks of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run (``signoff run signoff/dinard_corr.toml --record``) on the
+antenna round's final database ended ``SIGNOFF PASS`` with 30 checks
+passed, goals included: setup +0.0557 ns (the register file's read data,
+``u_regs/u_file/addr[6]`` to ``rsp_rdata[18]``), hold +0.0060 ns at the fast
+corner (``car_gain_r[1]`` of link 1 to ``u_loop/gain_k1[1]``), clock slew
+117.1 ps, IR drop 0.561% (VDD) and 0.570% (VSS) against 1.0%, 147.2 mW in
+the workload with the partitions, DRC (main rules) and LVS clean, die
+6,027,346 um2 against 6,030,000 um2. Its figures are in ``signoff.csv``.
+The release run (``signoff run signoff/dinard_corr.toml --release``) of the same
+database ended ``SIGNOFF PASS`` with 31 checks passed.
+
+The own checks on the same data (``make -k -j3 own-checks NUM_CORES=4``):
+all passed. Flat timing read setup +0.0557 ns at the slow corner in
+``func`` and hold +0.0060 ns at the fast one, the figures that sign-off
+reads; the spine's rows held 56.0% of cells (fill left out) against
+50% +- 10 points; all 13,833 flops of the five chains and 2,667 of the
+partition's four shifted; idle power read 12.8%; current density 29.2% (a
+Metal1 rail) at the top and 19.9% in the partition; the IR share 0.776%
+(VDD) and 0.788% (VSS) against 2%; the four-state run and the clock-gate
+check passed.
+
+
 Closure build
 -------------
 
@@ -116,39 +314,57 @@ added at the floorplan, less the tie cells that scan replacement removes.
    * - kind
      - first build (397cea7)
      - closure build (33958a8)
+     - release build (145 rows)
    * - synthesized logic, at the floorplan
      - 17,973
+     - 16,368
      - 16,368
    * - synthesized logic, final
      - 17,541
      - 15,946
+     - 15,941
    * - fanout buffer trees of placement repair
      - 2,907
      - 3,138
+     - 3,041
    * - other design-rule repair
      - 1,197
      - 755
+     - 658
    * - port buffers
      - 140
      - 140
+     - 141
    * - clock tree
      - 711
      - 995
+     - 999
    * - hold buffers
      - 490
      - 759
+     - 1,132
    * - antenna diodes
      - 882
      - 920
+     - 924
    * - timing repair
      - 38
      - 47
+     - 118
    * - scan lockups and ties
+     - 10
      - 10
      - 10
    * - total
      - 23,916
      - 22,710
+     - 22,964
+
+In the release build the 59 partition-input buffers, the slow-driver
+buffer, the antenna buffer and the eight clock-sink leaves count as timing
+repair. Its hold buffers grew by a further 373; the clock-tree stage's hold
+repair alone inserted 843 for 626 endpoints. Which
+paths the extra ones serve was not traced.
 
 The registers behind the new clock gates lost their enable multiplexers, so
 the synthesized logic is 1,595 cells smaller. The gated branches add 284

@@ -50,6 +50,26 @@ in the plan's power intent). The closure build reads 12.6%:
      - 18.0
      - 142.6
      - 12.6%
+   * - release build (145-row spine), top
+     - 13.6
+     - 15.5
+     -
+   * - release build, four partitions
+     - 4.7
+     - 127.8
+     -
+   * - release build, total
+     - 18.3
+     - 143.0
+     - 12.8%
+
+The release build's rows are the sums of its groups in ``split.txt`` (top:
+registers 4.031 and 4.758, combinational logic 0.639 and 1.141, clock
+network 8.950 and 9.640, leakage 0.007 mW; the partitions' groups as in the
+closure build's table below), and its total is the script's own line:
+18.279 mW at idle against 143.025 mW, 12.8% (``make own-checks`` on the
+release build). The top's clock network grew by 0.26 mW at idle with the
+taller spine and the ECO rounds' buffers.
 
 The split of the closure build, from ``split.txt`` of the script's run (mW,
 typical corner). The groups come from report_power's rows, which give three

@@ -122,6 +122,36 @@ the tool's lines, the diagnosis and the fix.
      - 0 (router, KLayout main rules)
      - 425,332
 
+   * - corr_link, release build from a clean checkout (``corr_link-layout.rst``)
+     - 33958a8 (flow of 9c3d26d)
+     - GDS, whole sign-off run and release run: ``SIGNOFF PASS``
+     - +0.169 ns
+     - 0
+     - +0.036 ns
+     - 0
+     - 0 (router, KLayout main and extra rules)
+     - 425,651
+
+   * - dinard_corr, 145-row spine, first final database (``dinard_corr-layout.rst``, release build)
+     - 33958a8 (flow of 9c3d26d)
+     - GDS, whole sign-off run: ``SIGNOFF FAIL`` (slack)
+     - -0.0751 ns
+     - -0.315 ns
+     - -0.0708 ns
+     - 0
+     - 0 (router, KLayout main rules)
+     - 428,469
+
+   * - dinard_corr, release build (``dinard_corr-layout.rst``)
+     - 33958a8 (flow of c699e20)
+     - GDS, whole sign-off run and release run: ``SIGNOFF PASS``
+     - +0.0557 ns
+     - 0
+     - +0.0060 ns
+     - 0
+     - 0 (router, KLayout main rules)
+     - 430,020
+
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
 rebuild from the synthesis of 397cea7 passed every check of ``signoff run
@@ -166,3 +196,18 @@ the partitions, DRC (main rules) and LVS clean, die 5,952,524 um2 against
 6,030,000 um2. Its figures are in ``signoff.csv``. The release run
 (``--release``) of the same database ended ``SIGNOFF PASS`` with 31 checks
 passed.
+
+The release build started with ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 9c3d26d, on a new
+machine with an empty build folder. The partition came out with the closure
+build's figures, and its whole run and release run (``--release``) both
+ended ``SIGNOFF PASS`` (29 and 30 checks passed). The top, with the spine at
+145 rows, reached a first final database whose whole run ended ``SIGNOFF
+FAIL`` on slack alone (29 checks passed); the flat check also failed there.
+Four ECO rounds were added to the top's flow, and the build went on from the
+stages that they changed (``dinard_corr-layout.rst``, release build). The
+whole run on the last database ended ``SIGNOFF PASS`` with 30 checks passed,
+goals included: setup +0.0557 ns, hold +0.0060 ns, clock slew 117.1 ps, IR
+drop 0.561% (VDD) and 0.570% (VSS), 147.2 mW in the workload, die 6,027,346
+um2 against 6,030,000 um2. The release run (``--release``) of the same database ended ``SIGNOFF PASS`` with 31 checks passed. Its figures are in ``signoff.csv``,
+written by that run's ``--record``.

@@ -19,20 +19,19 @@ order along the spine.
 
 **Status: both levels signed off.** The whole sign-off runs of the partition
 `corr_link` and of the top `dinard_corr` end `SIGNOFF PASS`, and so do their
-release runs (`signoff run --release`), on the closure build described
-below. One item of the specification stays unmet: the 2:1 outline (the die
-is 1.23 times as high as it is wide). The project's own checks pass, except
-the top's floorplan check on the final database, which reads the spine's
-rows at 61.8% against the 50% +- 10 points it was sized for. Both are listed
-in `signoff/pending`.
+release runs (`signoff run --release`), on the release build described
+below. One item of the specification stays unmet and is listed in
+`signoff/pending`: the 2:1 outline (the die is 1.25 times as high as it is
+wide). The project's own checks (`make own-checks`) all pass on the same build.
 
 ## Targets
 
 Each figure names the run behind it; the runs and their records are in
 `runs/` (`runs/runs.rst`). "Partition run" is the whole sign-off run of
 `corr_link` and "top run" the whole sign-off run of `dinard_corr`, both on
-the closure build (RTL of commit 33958a8; the partition built with the flow of
-that commit, the top with the flow of 346ed40); their figures are in
+the release build (RTL of commit 33958a8; the partition built from a clean
+checkout of commit 9c3d26d, the top with the flow of commit c699e20, see
+`runs/dinard_corr-layout.rst`, release build); their figures are in
 `runs/signoff.csv`.
 
 | target | specification | measured | run |
@@ -40,31 +39,43 @@ that commit, the top with the flow of 346ed40); their figures are in
 | throughput | 4 cycles per sample, no sample lost | 4.0, 0 lost | bench `workload` in both runs |
 | partition setup, slow corner, 133 MHz | slack at least 0 | +0.169 ns | partition run |
 | partition hold | slack at least 0 | +0.036 ns | partition run |
-| top setup, slow corner | slack at least 0 | +0.034 ns | top run |
-| top hold | slack at least 0 | +0.027 ns | top run |
-| clock slew | at most 150 ps at every clock pin (typical corner) | partition 71.5 ps, top 138.4 ps | partition run, top run |
+| top setup, slow corner | slack at least 0 | +0.056 ns | top run |
+| top hold | slack at least 0 | +0.006 ns | top run |
+| clock slew | at most 150 ps at every clock pin (typical corner) | partition 71.5 ps, top 117.1 ps | partition run, top run |
 | partition cells | about 17,000 (ceiling 34,000) | 28,654 placed at 12 taps | partition run, `runs/trial-synthesis.rst` |
-| top cells | about 13,000 (ceiling 26,000) | 22,715 placed, partitions not counted | top run, `runs/dinard_corr-layout.rst` (growth by kind) |
+| top cells | about 13,000 (ceiling 26,000) | 22,964 placed, partitions not counted | top run, `runs/dinard_corr-layout.rst` (growth by kind) |
 | partition utilization | 54%, square | 53.8% (cells and macros over the core, fill excluded); die 1,048.8 x 1,052.1 um | partition run, `scripts/check_floorplan.tcl` |
 | partition outline goal | die at most 1,120,000 um2 | 1,103,442 um2 | partition run (goals) |
-| top outline goal | die at most 6,030,000 um2 | 5,952,524 um2 (2,199.4 x 2,706.5 um) | top run (goals) |
-| top outline | 2:1 | 1.23: unmet, see below | design review R10 |
+| top outline goal | die at most 6,030,000 um2 | 6,027,346 um2 (2,199.4 x 2,740.5 um) | top run (goals) |
+| top outline | 2:1 | 1.25: unmet, see below | design review R10 |
 | channels between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan_top.tcl` |
 | DRC and LVS | clean | partition clean (main and extra rules); top clean (main rules, the partitions by their own run) | partition run, top run |
-| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | partition 0.061%, top 0.563% (VDD) and 0.540% (VSS) fed at the five taps per rail; both levels 0.778% (VDD) and 0.752% (VSS) at 1.25 x peak against 2% | partition run, top run, `scripts/ir_share.py` |
-| current density | under 70% of the DC limit at 125 C, at 1.25 x peak | partition 19.9%, top 36.8% (a Metal1 rail) (every stripe and via of both levels, the partitions' straps placed in the top) | `scripts/current_density.py` on each run |
-| idle standard-cell power | at most 15% of full load | 12.6% (18.0 mW idle against 142.6 mW in the workload, macros excluded); 19.2% in the first build (`runs/idle-power.rst`) | `scripts/idle_power.py` on both runs' final netlists |
-| power in the workload | | partition 32.3 mW; top 146.9 mW, the four partitions included | partition run, top run |
+| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | partition 0.061%, top 0.561% (VDD) and 0.570% (VSS) fed at the five taps per rail; both levels 0.776% (VDD) and 0.788% (VSS) at 1.25 x peak against 2% | partition run, top run, `scripts/ir_share.py` |
+| current density | under 70% of the DC limit at 125 C, at 1.25 x peak | partition 19.9%, top 29.2% (a Metal1 rail) (every stripe and via of both levels, the partitions' straps placed in the top) | `scripts/current_density.py` on each run |
+| idle standard-cell power | at most 15% of full load | 12.8% (18.3 mW idle against 143.0 mW in the workload, macros excluded); 12.6% in the closure build, 19.2% in the first build (`runs/idle-power.rst`) | `scripts/idle_power.py` on both runs' final netlists |
+| power in the workload | | partition 32.3 mW; top 147.2 mW, the four partitions included | partition run, top run |
 
 ## Release 1.0
 
-Release 1.0 is the build of RTL 33958a8 with the flow of commit 346ed40.
-Both levels are signed off: the whole sign-off run and the release run
-(`signoff run --release`) of each level end `SIGNOFF PASS` (partition 30 and
-top 31 checks passed), and `runs/signoff.csv` holds their figures. Not signed
-off, and listed in `signoff/pending`: the 2:1 outline, and the spine's
-utilization on the final database (an own check). The hand-off views come
-from `make handoff` on this build, and their read-back passes.
+Release 1.0 is the build of RTL 33958a8 with the flow of commit c699e20
+(`runs/dinard_corr-layout.rst`, release build). Both levels are signed off:
+the whole sign-off run and the release run (`signoff run --release`) of each
+level end `SIGNOFF PASS` (partition 29 and 30 checks passed, top 30 and 31),
+and `runs/signoff.csv` holds their figures. Every own check passes on it: scan
+shift of every chain of both levels, the four-state run, flat timing in both
+modes at both corners, the IR share, current density, idle power, the clock
+gates and the floorplan rules of both final databases. Not met, and listed in
+`signoff/pending`: the 2:1 outline. The hand-off views come from `make
+handoff` on this build; their read-back and memory BIST on the hand-off
+netlists pass.
+
+The build began with `make signoff` from a clean checkout of commit 9c3d26d
+on an empty build folder. The top's first final database failed sign-off
+on slack, and four ECO rounds were added to the flow; the build went on
+from the stages that they changed, so the top's final database was not
+made by one `make signoff` from a clean checkout of the release commit.
+Make's content signatures kept every earlier stage, whose inputs had not
+changed.
 
 ## RTL freeze
 
@@ -88,42 +99,49 @@ The gating plan is entered in the design review as G1 to G5.
 | clock gates: each gate closed where the plan says, and opening on its enable, in all 12 runs | pass (a forced-open gate fails every run) | `scripts/check_gates.py`, CI |
 | gate simulation | 24 of 24 runs on the synthesized and final netlists of each level | partition run, top run |
 | equivalence and RTL match of the final netlists | pass at both levels | partition run, top run |
-| scan shift, final netlists | partition 2,667 of 2,667 flops in 4 chains; top 13,833 of 13,833 flops in 5 chains | `scripts/check_scan.py` |
-| flat timing across the hierarchy, both final netlists with their SPEF, slow and fast corners, `func` and `shift` | pass: setup +0.017 ns (slow, `func`), hold +0.027 ns (fast) | `scripts/flat_timing.tcl` |
-| four-state run, no unknown control output after reset | pass on the RTL and on both final netlists | `scripts/check_xprop.py` |
-| floorplan rules on the final databases | partition pass (53.8%, 4 chains traced); top fails on the spine utilization, 61.8% against 50% +- 10 points, every other rule passes | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` |
-| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate | every check fails as its target expects | `make own-checks-negative` on the closure build's final data |
-| hand-off read-back and memory BIST on the hand-off netlists | pass: setup and hold of both levels at every corner and mode within 0.01 ns of sign-off, 149 and 196 pins against their GDS labels; March C- passes on all 12 macros and each injected fault names its macro | `make handoff` |
+| scan shift, final netlists | partition 2,667 of 2,667 flops in 4 chains; top 13,833 of 13,833 flops in 5 chains | `scripts/check_scan.py` on the release build |
+| flat timing across the hierarchy, both final netlists with their SPEF, slow and fast corners, `func` and `shift` | pass: setup +0.056 ns (slow, `func`), hold +0.006 ns (fast), as sign-off reads them; on the first final database of the release build it failed at -0.236 ns on a scan crossing between partitions, which the partition-input round fixed | `scripts/flat_timing.tcl` on the release build |
+| four-state run, no unknown control output after reset | pass on the RTL and on both final netlists | `scripts/check_xprop.py` on the release build |
+| floorplan rules on the final databases | pass: partition 53.8%, 4 chains traced; top spine rows at 56.0% against 50% +- 10 points (61.8% in the closure build, with 136 rows) | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` on the release build |
+| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate | every check fails as its target expects | `make own-checks-negative` on the closure build's final data; not repeated on the release build |
+| hand-off read-back and memory BIST on the hand-off netlists | pass: setup and hold of both levels at every corner and mode within 0.01 ns of sign-off, 149 and 196 pins against their GDS labels; March C- passes on all 12 macros and each injected fault names its macro | `make handoff` on the release build |
 
 ## Open items
 
 - The specification asks for a 2:1 outline. Square partitions in two rows of
   two around a horizontal spine are always taller than wide, so the die stays
-  1.23 times as high as it is wide (design review R10). The die-area goals of
-  both levels are met.
-- The top's spine rows hold 61.8% of cells at the end of the flow against
-  the 50% +- 10 points it was sized for at placement (50.4% there), so the
-  top's floorplan check fails on the final database. The spine routed with
-  no overflow and 0 violations.
+  1.25 times as high as it is wide (design review R10). The die-area goals of
+  both levels are met; the top's die is 2,654 um2 under its goal, so the
+  spine cannot grow by another row.
+- The release build's top was finished by four ECO rounds added after its
+  first final database (`runs/dinard_corr-layout.rst`, release build); the
+  stages before them come from the `make signoff` of commit 9c3d26d, and no
+  single `make signoff` of the release commit has run from a clean checkout.
+- The partition views give each input a scalar setup and hold time, taken
+  with a sharp edge, so sign-off does not see a slow edge at a partition
+  input. The partition-input round buffers every net slower than 0.5 ns at
+  a partition input (59 nets); the flat check is the check that covers the
+  rest.
+- Hold at the top has 6 ps to spare at the fast corner (register file to
+  loop engine). The flow's own extraction read +0.029 ns on the same
+  database.
 - The top's recorded DRC runs the kit's main rules only, as the configuration
   sets for a design over 10,000 cells; the extra rules run in full on the
   partition, whose GDS the top merges. A DRC-only run of the top with the
   extra rules was made on the first build and not repeated on this one. The
   kit's density rules are run at neither level (fill cells, no metal fill).
-- The clock tree builder left ten of the top's registers on trunk nets. An
+- The clock tree builder left eleven of the top's registers on trunk nets. An
   ECO round after the tree moves them onto leaf buffers of their own
   (`flow/dinard_corr/eco_clock.tcl`); the tree stage itself is unchanged.
-- Placement repair builds 3,138 buffers at the top for Liberty's fanout limit
+- Placement repair builds 3,041 buffers at the top for Liberty's fanout limit
   of 8, the largest part of the growth from 16,368 cells at the floorplan to
-  22,715 placed (`runs/dinard_corr-layout.rst`). It was not reduced.
-- Flat timing reads setup +0.017 ns at the slow corner where sign-off, which
-  times the partitions by their Liberty views, reads +0.034 ns. On the same
-  path the whole difference lies in the partition's clock-to-output arc: the
-  views are characterized from an ideal edge at the partition's clock pin,
-  and the top's clock reaches that pin with a 52 ps slew, which makes paths
-  launched in a partition 20 to 30 ps slower than sign-off reads them
-  (`runs/dinard_corr-layout.rst`, flat timing against sign-off). Both pass;
-  the views were not changed.
+  22,964 placed (`runs/dinard_corr-layout.rst`). It was not reduced.
+- The partition views' clock-to-output arcs are characterized from an ideal
+  edge at the partition's clock pin, and the top's clock reaches that pin
+  with a 52 ps slew, which makes paths launched in a partition 20 to 30 ps
+  slower than sign-off reads them (measured on the closure build,
+  `runs/dinard_corr-layout.rst`, flat timing against sign-off). The views
+  were not changed.
 - Mutants: the top's survivors (bit 4 of the early tap, which only a prompt
   the plan forbids would show, and two root-gate mutants that change power
   only) and the partition's are explained in `doc/verification.rst`. The
