@@ -304,8 +304,8 @@ Cell growth
 ~~~~~~~~~~~
 
 The cells of each final database are counted by the step that added them,
-from their names (``scripts/cell_growth.tcl``; fill and decap cells left
-out). The synthesized count is after ABC's buffers are removed and tie cells
+from their names (``scripts/cell_growth.tcl``, which ``make report-cells``
+runs on the top's final database; fill and decap cells left out). The synthesized count is after ABC's buffers are removed and tie cells
 added at the floorplan, less the tie cells that scan replacement removes.
 
 .. list-table::
@@ -362,9 +362,38 @@ added at the floorplan, less the tie cells that scan replacement removes.
 
 In the release build the 59 partition-input buffers, the slow-driver
 buffer, the antenna buffer and the eight clock-sink leaves count as timing
-repair. Its hold buffers grew by a further 373; the clock-tree stage's hold
-repair alone inserted 843 for 626 endpoints. Which
-paths the extra ones serve was not traced.
+repair. Its hold buffers grew by a further 373. By stage, the clock tree's
+hold repair inserted 843 (for 626 endpoints), the route stage 173, the first
+ECO round 109 and the later rounds 7. By the pins that their chains end on
+(``scripts/hold_trace.tcl`` on the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain ends on
+     - buffers
+   * - a flop's scan input only
+     - 326
+   * - a scan input and logic
+     - 195
+   * - a scan input and an SRAM pin
+     - 55
+   * - logic only
+     - 312
+   * - an SRAM's data input (one with logic as well)
+     - 144
+   * - other SRAM pins, mostly BIST address and enables
+     - 37
+   * - a flop's data input (one with logic as well)
+     - 63
+
+Half of them (576) serve scan shift. Of those, 330 are launched in the
+register file and 226 in the cancellation stages. The chains are stitched by
+location across the register file's per-link clock gates, whose branches the
+tree balances only coarsely, so a shift path from one link's configuration
+branch to another's needs hold delay. The closure build's database is no
+longer on this machine, so the 373 buffers more than it had were not traced
+path by path.
 
 The registers behind the new clock gates lost their enable multiplexers, so
 the synthesized logic is 1,595 cells smaller. The gated branches add 284

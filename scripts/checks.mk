@@ -188,3 +188,14 @@ check-gates-negative:
 	! python3 scripts/check_gates.py --plusargs +open_regen_gate --scratch $(CHECKS_DIR)/gates_negative \
 	  | tee $(CHECKS_DIR)/gates_negative.log
 	grep -q "u_regen_gate open while link 0 is disabled" $(CHECKS_DIR)/gates_negative.log
+
+# CELL GROWTH
+# The top's final cells by the step that added them, and its hold buffers by
+# the pins that they serve. Figures for the run record, not a check.
+.PHONY: report-cells
+report-cells:
+	@mkdir -p $(CHECKS_DIR)/cells
+	DB=$(abspath $(TOP_FINAL_ODB)) openroad -exit -no_init -threads 1 scripts/cell_growth.tcl \
+	  | grep "^GROWTH" | tee $(CHECKS_DIR)/cells/growth.txt
+	DB=$(abspath $(TOP_FINAL_ODB)) openroad -exit -no_init -threads 1 scripts/hold_trace.tcl \
+	  | grep "^HOLD" | tee $(CHECKS_DIR)/cells/hold.txt
