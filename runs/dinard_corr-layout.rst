@@ -198,6 +198,16 @@ Metal1 rail) at the top and 19.9% in the partition; the IR share 0.776%
 (VDD) and 0.788% (VSS) against 2%; the four-state run and the clock-gate
 check passed.
 
+Three more runs read the same data. ``make -k own-checks-negative`` failed
+every own check on its damaged input, as each target expects. The top's GDS
+(the partition merged) passed DRC with the kit's extra rules as well, 862
+rules and no marker, in a DRC-only run through a copy of the configuration
+that sets ``extra_rules = true`` (29 minutes at three jobs). The stricter
+copy of the kit's antenna deck that sign-off's closing notes give for
+IHP SG13G2 (``signoff help closing``, section ihp-sg13g2), which gives a
+gate no allowance for a diode that only a higher metal joins, found no
+marker on the same GDS (18 minutes, single-threaded).
+
 
 Closure build
 -------------

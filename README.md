@@ -103,7 +103,7 @@ The gating plan is entered in the design review as G1 to G5.
 | flat timing across the hierarchy, both final netlists with their SPEF, slow and fast corners, `func` and `shift` | pass: setup +0.056 ns (slow, `func`), hold +0.006 ns (fast), as sign-off reads them; on the first final database of the release build it failed at -0.236 ns on a scan crossing between partitions, which the partition-input round fixed | `scripts/flat_timing.tcl` on the release build |
 | four-state run, no unknown control output after reset | pass on the RTL and on both final netlists | `scripts/check_xprop.py` on the release build |
 | floorplan rules on the final databases | pass: partition 53.8%, 4 chains traced; top spine rows at 56.0% against 50% +- 10 points (61.8% in the closure build, with 136 rows) | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` on the release build |
-| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate | every check fails as its target expects | `make own-checks-negative` on the closure build's final data; not repeated on the release build |
+| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate | every check fails as its target expects | `make own-checks-negative` on the release build |
 | hand-off read-back and memory BIST on the hand-off netlists | pass: setup and hold of both levels at every corner and mode within 0.01 ns of sign-off, 149 and 196 pins against their GDS labels; March C- passes on all 12 macros and each injected fault names its macro | `make handoff` on the release build |
 
 ## Open items
@@ -127,9 +127,11 @@ The gating plan is entered in the design review as G1 to G5.
   database.
 - The top's recorded DRC runs the kit's main rules only, as the configuration
   sets for a design over 10,000 cells; the extra rules run in full on the
-  partition, whose GDS the top merges. A DRC-only run of the top with the
-  extra rules was made on the first build and not repeated on this one. The
-  kit's density rules are run at neither level (fill cells, no metal fill).
+  partition, whose GDS the top merges. A DRC-only run of the release build's
+  top GDS with the extra rules, through a copy of the configuration, passed
+  (862 rules, no marker), and so did the stricter antenna deck of sign-off's
+  closing notes (`runs/dinard_corr-layout.rst`, release build). The kit's
+  density rules are run at neither level (fill cells, no metal fill).
 - The clock tree builder left eleven of the top's registers on trunk nets. An
   ECO round after the tree moves them onto leaf buffers of their own
   (`flow/dinard_corr/eco_clock.tcl`); the tree stage itself is unchanged.
