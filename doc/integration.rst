@@ -164,9 +164,9 @@ the block's straps, or on TopMetal1 and below, which the block uses.
 Figures and their workloads
 ---------------------------
 
-Every figure below comes from the release build (the partition built from a
-clean checkout of commit 9c3d26d, the top with the flow of commit c699e20),
-on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
+Every figure below comes from the release build (RTL of commit 33958a8,
+flow of commit c699e20, made by one ``make signoff`` from a clean checkout
+of commit 7efbf78), on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
 tracking, cancellation on, full-scale noise-like samples; 420.1 us of
 simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
 Idle load is the bench run ``idle`` (links disabled, samples arriving, APB

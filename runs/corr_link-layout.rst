@@ -12,7 +12,9 @@ outline below (placed 27,454 cells at 50.8%, setup +0.090 ns; clock tree
 the same sign-off figures: setup +0.169 ns, hold +0.036 ns, 28,654 cells,
 53.8%, 32.3 mW. Its whole run (``signoff run signoff/corr_link.toml
 --record``) ended ``SIGNOFF PASS`` with 29 checks passed, and its release
-run (``--release``) with 30.
+run (``--release``) with 30. One ``make signoff`` from a clean checkout of
+commit 7efbf78 built it a third time, with every stage report, the final
+DEF and both verdicts the same.
 
 Build at the 54% outline
 ------------------------

@@ -27,6 +27,13 @@ were ``make top-final``, ``make signoff-top SIGNOFF_FLAGS=--record``,
 partition's whole run is the one that ``make signoff`` made on the same
 partition database.
 
+One ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 7efbf78 then built the top again, with the four rounds
+in the flow from the start. Every stage report and the final DEF came out
+byte for byte as in the build described here, and its whole run and
+release run ended ``SIGNOFF PASS`` with the figures below
+(``runs.rst``).
+
 .. list-table::
    :header-rows: 1
 

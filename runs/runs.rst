@@ -152,6 +152,16 @@ the tool's lines, the diagnosis and the fix.
      - 0 (router, KLayout main rules)
      - 430,020
 
+   * - both levels, one ``make signoff`` from a clean checkout of 7efbf78
+     - 33958a8 (flow of c699e20)
+     - GDS, whole sign-off runs and release runs of both levels: ``SIGNOFF PASS``
+     - +0.169 ns, +0.0557 ns
+     - 0
+     - +0.036 ns, +0.0060 ns
+     - 0
+     - 0 (router, KLayout main rules; the partition's extra rules too)
+     - 425,651, 430,020
+
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
 rebuild from the synthesis of 397cea7 passed every check of ``signoff run
@@ -209,5 +219,16 @@ stages that they changed (``dinard_corr-layout.rst``, release build). The
 whole run on the last database ended ``SIGNOFF PASS`` with 30 checks passed,
 goals included: setup +0.0557 ns, hold +0.0060 ns, clock slew 117.1 ps, IR
 drop 0.561% (VDD) and 0.570% (VSS), 147.2 mW in the workload, die 6,027,346
-um2 against 6,030,000 um2. The release run (``--release``) of the same database ended ``SIGNOFF PASS`` with 31 checks passed. Its figures are in ``signoff.csv``,
-written by that run's ``--record``.
+um2 against 6,030,000 um2. The release run (``--release``) of the same
+database ended ``SIGNOFF PASS`` with 31 checks passed.
+
+The release build was then made again by one ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 7efbf78 (the flow
+of c699e20 and its records), on an empty build folder, in 4 h 7 min
+including the own checks. Every stage report of both levels and both final
+DEFs are byte for byte those of the build above, the whole runs ended
+``SIGNOFF PASS`` (partition 29 checks passed, top 30, goals included) with
+the same figures, and so did the release runs (30 and 31). ``make
+own-checks`` passed with the same figures, and ``make handoff`` and ``make
+own-checks-negative`` ran on the same data. ``signoff.csv`` is the one that
+this run's ``--record`` wrote, unchanged from the build above.

@@ -20,7 +20,8 @@ order along the spine.
 **Status: both levels signed off.** The whole sign-off runs of the partition
 `corr_link` and of the top `dinard_corr` end `SIGNOFF PASS`, and so do their
 release runs (`signoff run --release`), on the release build described
-below. One item of the specification stays unmet and is listed in
+below, which one `make signoff` from a clean checkout of commit 7efbf78
+made whole. One item of the specification stays unmet and is listed in
 `signoff/pending`: the 2:1 outline (the die is 1.25 times as high as it is
 wide). The project's own checks (`make own-checks`) all pass on the same build.
 
@@ -29,10 +30,10 @@ wide). The project's own checks (`make own-checks`) all pass on the same build.
 Each figure names the run behind it; the runs and their records are in
 `runs/` (`runs/runs.rst`). "Partition run" is the whole sign-off run of
 `corr_link` and "top run" the whole sign-off run of `dinard_corr`, both on
-the release build (RTL of commit 33958a8; the partition built from a clean
-checkout of commit 9c3d26d, the top with the flow of commit c699e20, see
-`runs/dinard_corr-layout.rst`, release build); their figures are in
-`runs/signoff.csv`.
+the release build (RTL of commit 33958a8 with the flow of commit c699e20,
+made by one `make signoff` from a clean checkout of commit 7efbf78, see
+`runs/runs.rst`); their figures are in `runs/signoff.csv`, which that run's
+`--record` wrote.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,13 +70,15 @@ gates and the floorplan rules of both final databases. Not met, and listed in
 handoff` on this build; their read-back and memory BIST on the hand-off
 netlists pass.
 
-The build began with `make signoff` from a clean checkout of commit 9c3d26d
-on an empty build folder. The top's first final database failed sign-off
-on slack, and four ECO rounds were added to the flow; the build went on
-from the stages that they changed, so the top's final database was not
-made by one `make signoff` from a clean checkout of the release commit.
-Make's content signatures kept every earlier stage, whose inputs had not
-changed.
+The build was first made in steps. `make signoff` from a clean checkout of
+commit 9c3d26d reached a top database that failed sign-off on slack, four
+ECO rounds were added to the top's flow, and the build went on from the
+stages that they changed (`runs/dinard_corr-layout.rst`, release build).
+Then one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 7efbf78, on an empty build folder, made both levels
+again in 4 h 7 min. Every stage report of both levels, both final DEFs,
+every sign-off figure and every own check came out as in the first build,
+and both whole runs and both release runs ended `SIGNOFF PASS`.
 
 ## RTL freeze
 
@@ -113,10 +116,6 @@ The gating plan is entered in the design review as G1 to G5.
   1.25 times as high as it is wide (design review R10). The die-area goals of
   both levels are met; the top's die is 2,654 um2 under its goal, so the
   spine cannot grow by another row.
-- The release build's top was finished by four ECO rounds added after its
-  first final database (`runs/dinard_corr-layout.rst`, release build); the
-  stages before them come from the `make signoff` of commit 9c3d26d, and no
-  single `make signoff` of the release commit has run from a clean checkout.
 - The partition views give each input a scalar setup and hold time, taken
   with a sharp edge, so sign-off does not see a slow edge at a partition
   input. The partition-input round buffers every net slower than 0.5 ns at
