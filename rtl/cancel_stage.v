@@ -30,9 +30,9 @@ module cancel_stage (
 
   // A block is released when its last sample has been taken by the link's
   // input register (edge E). Its first read is presented to the SRAM pins at
-  // E+6, read at E+7 and captured at E+8, beside the link's regenerated
-  // sample, which the link presents from E+7.
-  localparam [2:0] LAUNCH_DELAY = 3'd5;
+  // E+7, read at E+8 and captured at E+9, beside the link's regenerated
+  // sample, which the link presents from E+8.
+  localparam [2:0] LAUNCH_DELAY = 3'd6;
 
   // BLOCK POSITION
   reg  [7:0] count;
@@ -339,7 +339,9 @@ module cancel_stage (
 
   // CANCELLATION BOUND
   // Counts from the edge at which the link took the last sample of a block
-  // to the subtraction of that block's sample 0, which must be at most 11.
+  // to the capture of that block's sample 0. The bound of 11 cycles puts
+  // the subtraction at E+11 at the latest; the check holds the capture to
+  // E+9, so that the cycle of margin is kept.
   reg [3:0] since_last;
 
   always @(posedge clk or negedge rst_n) begin
@@ -360,7 +362,7 @@ module cancel_stage (
     if (!rst_n)
       checking <= 1'b1;
     if (checking && !restart && delayed_valid && delayed_first) begin
-      assert (since_last < 4'd11);
+      assert (since_last <= 4'd9);
     end
     if (checking && !restart && regen_valid) begin
       assert (delayed_valid);

@@ -7,6 +7,7 @@ module carrier_nco (
   input      [31:0] rate,
   input             sample_taken,
   input             product_taken,
+  input             sum_taken,
   input      [15:0] in_i,
   input      [15:0] in_q,
   output reg [24:0] w_i,
@@ -123,6 +124,9 @@ module carrier_nco (
   reg  [7:0] cos_value;
   reg  [7:0] sin_value;
 
+  // The replay table word is loaded once per sample, on the replay step,
+  // and held through both of its rebuild products. At the full rate the
+  // next block's replay load lands between the two.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_value <= 8'd127;
@@ -132,40 +136,40 @@ module carrier_nco (
     end else begin
       cos_value <= cos_next;
       sin_value <= sin_next;
-      replay_cos <= replay_cos_next;
-      replay_sin <= replay_sin_next;
+      if (replay_step) begin
+        replay_cos <= replay_cos_next;
+        replay_sin <= replay_sin_next;
+      end
     end
   end
 
   // MIXER PRODUCTS
+  // Two multipliers, each used twice per sample: the products of w_i in the
+  // sample's first cycle and those of w_q in the next.
   wire signed [15:0] sample_i = in_i;
   wire signed [15:0] sample_q = in_q;
   wire signed [7:0]  cosine = cos_value;
   wire signed [7:0]  sinus = sin_value;
-  wire signed [23:0] next_ic = sample_i * cosine;
-  wire signed [23:0] next_qs = sample_q * sinus;
-  wire signed [23:0] next_qc = sample_q * cosine;
-  wire signed [23:0] next_is = sample_i * sinus;
-  reg  [23:0] product_ic;
-  reg  [23:0] product_qs;
-  reg  [23:0] product_qc;
-  reg  [23:0] product_is;
+  wire signed [15:0] cos_operand = product_taken ? sample_q : sample_i;
+  wire signed [15:0] sin_operand = product_taken ? sample_i : sample_q;
+  wire signed [23:0] next_cos = cos_operand * cosine;
+  wire signed [23:0] next_sin = sin_operand * sinus;
+  reg  [23:0] product_cos;
+  reg  [23:0] product_sin;
 
   always @(posedge clk) begin
-    if (sample_taken) begin
-      product_ic <= next_ic;
-      product_qs <= next_qs;
-      product_qc <= next_qc;
-      product_is <= next_is;
+    if (sample_taken || product_taken) begin
+      product_cos <= next_cos;
+      product_sin <= next_sin;
     end
   end
 
   // MIXER SUMS
   always @(posedge clk) begin
-    if (product_taken) begin
-      w_i <= {product_ic[23], product_ic} + {product_qs[23], product_qs};
-      w_q <= {product_qc[23], product_qc} - {product_is[23], product_is};
-    end
+    if (product_taken)
+      w_i <= {product_cos[23], product_cos} + {product_sin[23], product_sin};
+    if (sum_taken)
+      w_q <= {product_cos[23], product_cos} - {product_sin[23], product_sin};
   end
 
 endmodule

@@ -178,6 +178,7 @@ module corr_link #(
     .rate(car_rate),
     .sample_taken(take),
     .product_taken(take_1),
+    .sum_taken(take_2),
     .in_i(sample_i),
     .in_q(sample_q),
     .w_i(w_i),
@@ -259,7 +260,8 @@ module corr_link #(
     .rst_n(logic_rst_n),
     .first_taken(first_taken),
     .prompt(prompt),
-    .add_low(take_2),
+    .add_i(take_2),
+    .add_q(take_3),
     .block_first(block_first),
     .w_i(w_i),
     .w_q(w_q),
@@ -379,10 +381,10 @@ module corr_link #(
   );
 
   // REGENERATION TIMING CHECK
-  // Sample 0 of a regenerated block must leave the output register 7 cycles
+  // Sample 0 of a regenerated block must leave the output register 8 cycles
   // after the input register took the block's last sample (one cycle before
   // the replay start), and sample j 4j cycles later. Only the last sample of
-  // the block before can fall 2 or 3 cycles after the start.
+  // the block before can fall 2 to 4 cycles after the start.
   reg [9:0] since_last;
   reg       block_kept;
   reg       checking = 1'b0;  // the reset has been seen; registers start random in gate simulation
@@ -401,10 +403,11 @@ module corr_link #(
         block_kept <= keep;
       else if (!keep)
         block_kept <= 1'b0;
-      if (checking && since_last == 10'd7)
+      if (checking && since_last == 10'd8)
         assert (rg_valid == block_kept);
       if (checking && rg_valid)
-        assert (since_last == 10'd2 || since_last == 10'd3 || (since_last[1:0] == 2'd3 && since_last >= 10'd7 && since_last <= 10'd995));
+        assert (since_last == 10'd2 || since_last == 10'd3 || since_last == 10'd4
+                || (since_last[1:0] == 2'd0 && since_last >= 10'd8 && since_last <= 10'd996));
     end
   end
 

@@ -6,7 +6,8 @@ module regenerator #(
   input                 rst_n,
   input                 first_taken,
   input      [4:0]      prompt,
-  input                 add_low,
+  input                 add_i,
+  input                 add_q,
   input                 block_first,
   input      [24:0]     w_i,
   input      [24:0]     w_q,
@@ -74,12 +75,13 @@ module regenerator #(
 
   // REPLAY TIMER
   // The count is the number of cycles since the input register took the
-  // block's last sample. Sample q is tabled at 4q+5, multiplied at 4q+6 and
-  // presented at 4q+7, and the code NCO steps at 4q+8 and 4q+9.
-  // At the full sample rate the next block starts its replay at count 994,
-  // while the last product of this block is still in the pipeline, so the
-  // product stage carries its own valid bit.
+  // block's last sample. Sample q is tabled at 4q+5, multiplied by AI at
+  // 4q+6 and by AQ at 4q+7, and presented at 4q+8, and the code NCO steps
+  // at 4q+8 and 4q+9. At the full sample rate the next block starts its
+  // replay at count 994, while the last products of this block are still in
+  // the pipeline, so each product stage carries its own valid bit.
   reg  [9:0] count;
+  reg        product_second;
   reg        product_valid;
   wire       count_spent = count[9:2] != 8'd0;
   wire       table_step = replay_on && count[1:0] == 2'd0;
@@ -101,10 +103,13 @@ module regenerator #(
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      product_second <= 1'b0;
       product_valid <= 1'b0;
-    else
-      product_valid <= product_step && keep;
+    end else begin
+      product_second <= product_step && keep;
+      product_valid <= product_second && keep;
+    end
   end
 
   // CODE LENGTH CHANGE
@@ -188,8 +193,8 @@ module regenerator #(
 
   // BLOCK SUM
   // The prompt chip is selected as it enters the chip line. The upper half
-  // is added for both values of the lower half's carry, so B is complete in
-  // the cycle after the wipe-off sum.
+  // is added for both values of the lower half's carry, so BI is complete in
+  // the cycle after w_i and BQ in the cycle after w_q.
   reg         prompt_chip;
   wire        prompt_next = select({chips[TAPS-2:0], chip_in}, block_prompt);
 
@@ -201,7 +206,15 @@ module regenerator #(
   end
 
   wire        amplitude_load = replay_on && count == 10'd4;
+  reg         amplitude_q_load;
   wire [39:0] amplitudes;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      amplitude_q_load <= 1'b0;
+    else
+      amplitude_q_load <= amplitude_load;
+  end
 
   genvar part;
   generate
@@ -209,6 +222,8 @@ module regenerator #(
       reg  [16:0] sum_low;
       reg  [16:0] sum_high;
       wire [24:0] wiped = part ? w_q : w_i;
+      wire        add = part ? add_q : add_i;
+      wire        load = part ? amplitude_q_load : amplitude_load;
       wire [33:0] term = {{9{wiped[24]}}, wiped} ^ {34{prompt_chip}};
       wire [16:0] low_base = block_first ? 17'd0 : sum_low;
       wire [16:0] high_base = block_first ? 17'd0 : sum_high;
@@ -220,7 +235,7 @@ module regenerator #(
         if (!rst_n) begin
           sum_low <= 17'd0;
           sum_high <= 17'd0;
-        end else if (add_low) begin
+        end else if (add) begin
           sum_low <= low_next[16:0];
           sum_high <= low_next[17] ? high_next_carry : high_next;
         end
@@ -261,7 +276,7 @@ module regenerator #(
         upper_sum <= sum_d[47:24];
         upper_carry <= carry_d[47:24];
         lower_carry <= lower[24];
-        if (amplitude_load)
+        if (load)
           amplitude <= clamped;
       end
 
@@ -271,25 +286,29 @@ module regenerator #(
 
   // REBUILD
   // The chip is already in the table values, so vI = AI cos - AQ sin and
-  // vQ = AQ cos + AI sin.
+  // vQ = AQ cos + AI sin. Two multipliers take the products of AI in one
+  // cycle and those of AQ in the next.
   wire signed [19:0] amplitude_i = amplitudes[19:0];
   wire signed [19:0] amplitude_q = amplitudes[39:20];
+  wire signed [19:0] operand = product_second ? amplitude_q : amplitude_i;
   wire signed [7:0]  cosine = replay_cos;
   wire signed [7:0]  sinus = replay_sin;
-  wire signed [27:0] next_ic = amplitude_i * cosine;
-  wire signed [27:0] next_qs = amplitude_q * sinus;
-  wire signed [27:0] next_qc = amplitude_q * cosine;
-  wire signed [27:0] next_is = amplitude_i * sinus;
+  wire signed [27:0] next_cos = operand * cosine;
+  wire signed [27:0] next_sin = operand * sinus;
   reg  [27:0] product_ic;
-  reg  [27:0] product_qs;
-  reg  [27:0] product_qc;
   reg  [27:0] product_is;
+  reg  [27:0] product_qc;
+  reg  [27:0] product_qs;
 
   always @(posedge clk) begin
-    product_ic <= next_ic;
-    product_qs <= next_qs;
-    product_qc <= next_qc;
-    product_is <= next_is;
+    if (product_step) begin
+      product_ic <= next_cos;
+      product_is <= next_sin;
+    end
+    if (product_second) begin
+      product_qc <= next_cos;
+      product_qs <= next_sin;
+    end
   end
 
   // verilator lint_off UNUSEDSIGNAL
