@@ -6,6 +6,12 @@ cases through it, and only faults that a case could show are listed. Every
 fault below is fixed in the plan, except R10, which the specification's own
 targets do not allow to be fixed.
 
+R14 and R15 come from the review of the release 1.1 change (shared
+multipliers in the wipe-off and the rebuild, the top's scan order by
+clock-gate group, fanout trees fixed at their cause, and ECO rounds moved
+into the stages whose causes they fixed). No fault was shown in the scan
+order, the fanout fixes, the ECO rounds or idle power.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -181,3 +187,33 @@ targets do not allow to be fixed.
        order (loop read, loop write, register file).
      - bench ``loop`` and ``access``, clock-gate check (the gate opens
        exactly on the edge that starts an access)
+   * - R14
+     - Pairing the shared multipliers' products by the operand that is
+       ready first gives (I cos, Q cos) and then (Q sin, I sin), because the
+       table word and both sample halves arrive together. ``AI`` and ``AQ``
+       then both land at E+6, the rebuild runs at E+7 and E+8, and sample 0
+       is subtracted at E+11 with no margin. The old bound assertion
+       (capture before 11 cycles) still passes, and the bench checks values,
+       not cycles.
+     - medium
+     - The wipe-off pairs by result word (``wI`` first) and the rebuild by
+       amplitude half (``AI`` first), which puts the subtraction at E+10.
+       The replay table word is held to the second product. The assertions
+       in ``corr_link`` and ``cancel_stage`` hold the capture to E+9.
+     - both assertions in every bench run, the cancellation timing tables
+       of the plan
+   * - R15
+     - A schedule tied to the free-running slot counter breaks after a gap.
+       A one-cycle gap before a block's last sample moves E against the
+       counter, so the first wipe-off pair waits to E+4 and ``BQ`` completes
+       at E+7, while both release timers latch the amplitude at E+5. All 248
+       regenerated samples of the block are wrong, or, if the replay waits,
+       the subtraction comes at E+13.
+     - high
+     - The wipe-off multiplies at E+1 and E+2 of each accepted sample on the
+       tap adds' enables, and the rebuild at E+4q+6 and E+4q+7 on the
+       release timer. The slot counter stays with the SRAM clients.
+     - case ``gap_phases`` (a gap before a block's last sample in each of
+       the four phases of the slot counter, residual checked against the
+       model, assertions on), run by ``make check-cases``, and the
+       sign-off fault that ties the schedule to the slot counter

@@ -94,7 +94,12 @@ Sample and residual
 A valid that comes sooner than four cycles after the last accepted sample is
 dropped and sets ``STATUS.SMP_OVERRUN``. The receiver must take a residual
 in every cycle in which ``res_valid`` is 1, because the block has no ready
-input. Samples are ignored during core reset and memory BIST.
+input. The residual delay is fixed: the first residual of a block is
+registered 3,010 ``clk`` edges after the edge at which ``smp_valid`` took the
+block's last sample, so at the full rate each sample leaves 3,998 cycles
+after it entered. Release 1.0 took 3,006 and 3,994 cycles. A receiver that
+aligns the residual with its own copy of the samples must use the figure of
+the release it is built against. Samples are ignored during core reset and memory BIST.
 
 APB
 ---

@@ -118,9 +118,15 @@ of samples is kept. ``res_data`` holds the stage 3 output saturated to 12
 bits. It is 0 whenever ``res_valid`` is 0.
 
 Each of the four cancellation stages adds a fixed delay of one block plus a
-few cycles, so a sample leaves about four blocks after it entered. Gaps in the
-input do not change the delay from a block's last sample to its first
-residual.
+few cycles, so a sample leaves about four blocks after it entered. If
+``smp_valid`` takes the last sample of a block at edge t, ``res_valid`` and
+the block's first residual are registered at edge t+3010 and residual j at
+t+3010+4j. At the full rate every sample therefore leaves 3,998 cycles after
+it entered. Each stage takes 999 of these cycles from the last sample at its
+input to the last sample at its output, one more than in release 1.0 (t+3006
+and 3,994 cycles), because the shared rebuild multipliers present the
+regenerated sample one edge later. Gaps in the input do not change the delay
+from a block's last sample to its first residual.
 
 APB slave
 ~~~~~~~~~
@@ -214,7 +220,7 @@ The design stays within these bounds, and a testbench may rely on them.
    * - ``rst_n`` rising until the APB side takes transfers
      - 5 to 17
    * - last sample of a block at a stage input until the block's first
-       sample leaves the stage
+       sample leaves the stage (11 in this release)
      - 6 to 14
    * - ``ep_done`` until the loop update is in the partition
      - at most 208
@@ -702,9 +708,9 @@ Regenerated samples
 
 If the partition's input register takes the last sample of block n at clock
 edge E, the output register presents regenerated sample 0 of block n from
-edge E+7, and sample j from edge E+7+4j, each for one cycle. The stage at the
+edge E+8, and sample j from edge E+8+4j, each for one cycle. The stage at the
 top releases the same block from its delay line on the same timer, so the
-subtraction of sample 0 lands at edge E+9.
+subtraction of sample 0 lands at edge E+10.
 ``rg_valid`` is 1 only for a block that the link summed whole with
 ``ENABLE`` and ``CANCEL`` both set, and is dropped at once when either is
 cleared.

@@ -98,6 +98,16 @@ The taps take the product rounded to 18 bits, ``tI = (wI + 64) >>> 7`` and
 ``tQ = (wQ + 64) >>> 7``. The block accumulator of the regenerator keeps the
 full 25 bits.
 
+Two 16 x 8 multipliers form the four products, each used twice per sample,
+and they are paired by result word. In the cycle after the input register
+takes a sample (the tap enable ``take``) they form ``I * COS[k]`` and
+``Q * SIN[k]``, the two products of ``wI``. In the next cycle (``take_1``)
+they form ``Q * COS[k]`` and ``I * SIN[k]``, the two of ``wQ``. ``wI`` is
+therefore registered one edge before ``wQ``. The product registers load only
+on these two enables, so they hold still between samples and while the link
+is stopped. The free-running slot counter plays no part in this schedule,
+because after a gap a sample can arrive in any phase of it.
+
 Code NCO
 ~~~~~~~~
 
@@ -195,6 +205,15 @@ index k:
 - ``vQ = c(j-p) * (AQ * COS[k] + AI * SIN[k])``
 - ``rg_i = sat_16((vI + 2^10) >>> 11)``, ``rg_q = sat_16((vQ + 2^10) >>> 11)``
 
+Two 20 x 8 multipliers form the rebuild products, paired by amplitude half.
+``AI`` is registered one edge before ``AQ`` (see Cancellation timing), so the
+products of ``AI`` (``AI * COS[k]``, ``AI * SIN[k]``) are formed first and those
+of ``AQ`` in the next cycle, both counted from the release timer. The replay
+table word of sample q is loaded once, on the replay carrier step, and held in
+its register until the second product. Without that hold, the next block's
+replay load, which at the full rate lands between the two products of block
+n's last sample, would change the word under it.
+
 A block is regenerated only when it was summed whole with ``ENABLE`` and
 ``CANCEL`` set. ``PROMPT.TAP`` is sampled at each ``first``. Values 0 to
 ``TAPS-1`` select that tap, and ``TAPS`` or above selects a chip of +1.
@@ -263,18 +282,21 @@ block's last sample.
    * - E
      - input register takes sample j
    * - E+1
-     - mixer products, pending rates made active and ``PROMPT`` sampled on a
-       ``first``
+     - products of ``wI``, pending rates made active and ``PROMPT`` sampled
+       on a ``first``
    * - E+2
-     - wipe-off sums, chip line shift
+     - products of ``wQ``, ``wI`` registered, chip line shift
    * - E+3
-     - taps add the in-phase low half, block sum ``B`` complete
+     - ``wQ`` registered, taps add the in-phase low half, block sum ``BI``
+       complete
    * - E+4
-     - taps add the in-phase high half, amplitude scale stage 1
+     - taps add the in-phase high half, ``BQ`` complete, scale stage 1 of
+       ``AI``
    * - E+5
-     - taps add the quadrature low half, amplitude ``A`` registered
+     - taps add the quadrature low half, ``AI`` registered, scale stage 1 of
+       ``AQ``
    * - E+6
-     - taps add the quadrature high half
+     - taps add the quadrature high half, ``AQ`` registered
    * - E+5 to E+8
      - dump write in slot cycle 0, with ``ep_done`` on the same edge
 
@@ -285,24 +307,33 @@ block's last sample.
      - ``corr_link``
      - ``cancel_stage``
    * - E+4q+5
-     - replay sample q, table lookup
+     - replay sample q, table word registered
      -
    * - E+4q+6
-     - replay sample q, rebuild products
-     - delay-line word q at the SRAM pins
+     - rebuild products of ``AI``
+     -
    * - E+4q+7
+     - rebuild products of ``AQ``
+     - delay-line word q at the SRAM pins
+   * - E+4q+8
      - ``rg_valid`` and sample q presented
      - word q read
-   * - E+4q+8
+   * - E+4q+9
      -
      - word q and ``rg`` captured
-   * - E+4q+9
+   * - E+4q+10
      -
      - ``sat_16(d - rg)`` registered, sample q leaves stage k
 
-Sample 0 is subtracted at E+9, which leaves two cycles of margin. The
-replay starts from the state saved at the block's first sample, so it can
-reach sample 0 while the amplitude is being formed.
+Sample 0 is subtracted at E+10, which leaves one cycle of margin against the
+bound of 11. The replay starts from the state saved at the block's first
+sample, so it can reach sample 0 while the amplitude is being formed. The
+products of ``AI`` are formed in the cycle after ``AI`` is registered, and
+those of ``AQ`` in the cycle after ``AQ``. The wipe-off and the block sum are counted from
+the accepted sample and the rebuild from the release timer, so a gap before a
+block's last sample moves every step of this table with E. Assertions in
+``corr_link`` and ``cancel_stage`` hold the capture of sample 0 to E+9 at the
+latest, so that the margin is checked and not only the bound.
 
 At the top, ``smp_front`` takes ``smp_valid`` at edge t and registers the
 accepted sample at t+1 as the input of stage 0 and of ``u_link0``. The
@@ -322,7 +353,7 @@ never overlaps the 248 reads of block n. At the full rate the bursts join into
 a continuous residual stream.
 
 The delay line is written as samples arrive and read on the timer. At E it
-holds the 248 words of block n. Word i of block n is read at E+7+4i, and by
+holds the 248 words of block n. Word i of block n is read at E+8+4i, and by
 then at most i + 1 samples of block n+1 have been accepted (at E+4, E+8 and so
 on). The line therefore never holds more than 248 + (i + 1) - i = 249 words
 plus the word in the write buffer, against 256. Gaps only lower this count.
@@ -366,7 +397,7 @@ never stall on that wait. A link bus access waits at most one slot, which
 keeps its acknowledge within the latency given in the interface note.
 
 The delay line cannot use a free-running counter, because its read must meet
-the capture at E+8. Its read cycle is set by the release timer. The write
+the capture at E+9. Its read cycle is set by the release timer. The write
 of an accepted sample goes through a one-word buffer into the next cycle that
 is not a read cycle.
 
@@ -813,3 +844,15 @@ register file's write decode, from the held address through the decode into
 the enables of 128 gain and threshold bits. Registered write strobes cut
 that path and open the configuration gates. Both changes are entered in the
 design review as G1 to G5.
+
+A third change followed from the trial synthesis of release 1.0. Its
+partition placed 28,654 cells against the planned 17,000, and synthesis put
+5,486 cells in ``carrier_nco`` and 8,769 in ``regenerator``, most of them in
+eight multipliers that each worked once per four-cycle slot. The wipe-off and
+the rebuild now share two multipliers each (see Carrier NCO and wipe-off, and
+Regenerator). Every product, sum, rounding and saturation is as before, and
+every existing bench case passes unchanged. The regenerated sample leaves the
+partition one edge later, so the top's delay-line read moves one edge later
+too and the residual's fixed delay grows by one cycle per stage. The change is
+entered in the design review as R14 and R15, and the cell counts before and
+after are in the trial synthesis record.

@@ -45,3 +45,56 @@ What was not done: the cell count of the largest units was not reduced. The
 carrier NCO and the regenerator hold five 16x8 and 20x8 multipliers that a
 four-cycle slot could share, which would save an estimated 4,000 cells; that
 would change the architecture and needs its own review.
+
+Release 1.1: shared multipliers
+-------------------------------
+
+Run: ``make synth-link`` (ORFS synthesis, hierarchical, 8 threads) on the
+RTL of commit 6659b05, against the same synthesis of the release 1.0 build
+(RTL 33958a8, from the clean checkout of commit 7efbf78), both at
+``TAPS = 12``. Cell counts are Yosys's per-module figures in
+``synth_stat.txt``, macros counted as cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.0 cells
+     - release 1.1 cells
+     - change
+   * - ``regenerator``
+     - 8,769
+     - 6,779
+     - -1,990
+   * - ``carrier_nco``
+     - 5,486
+     - 3,663
+     - -1,823
+   * - ``tap_array``
+     - 6,887
+     - 6,887
+     - 0
+   * - ``link_ctrl``
+     - 1,518
+     - 1,507
+     - -11
+   * - ``code_nco``
+     - 1,305
+     - 1,318
+     - +13
+   * - rest (memories, BIST, wrappers, ``corr_link`` itself)
+     - 1,060
+     - 1,060
+     - 0
+   * - ``corr_link``
+     - 26,331
+     - 22,533
+     - -3,798
+
+The four 16 x 8 wipe-off multipliers and the four 20 x 8 rebuild
+multipliers became two of each. Cell area fell from 344,629 to 307,236 um2
+(-10.9%), and the partition's core, still sized for 54% at the end of the
+flow, from 1,028.6 x 1,031.9 um to 985.9 x 986.6 um. The saving is a little
+under the plan's estimate of about 4,000 cells, because the operand
+multiplexers and the second rebuild product register stage take back about
+200 cells. ``TAPS`` stays at 12, the accepted value nearest the planned size.
