@@ -53,7 +53,8 @@ Run: ``make synth-link`` (ORFS synthesis, hierarchical, 8 threads) on the
 RTL of commit 6659b05, against the same synthesis of the release 1.0 build
 (RTL 33958a8, from the clean checkout of commit 7efbf78), both at
 ``TAPS = 12``. Cell counts are Yosys's per-module figures in
-``synth_stat.txt``, macros counted as cells.
+``synth_stat.txt`` for one instance of each module, macros counted as
+cells, and the last row is the hierarchy's total less the rows above.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +83,11 @@ RTL of commit 6659b05, against the same synthesis of the release 1.0 build
      - 1,305
      - 1,318
      - +13
-   * - rest (memories, BIST, wrappers, ``corr_link`` itself)
-     - 1,060
-     - 1,060
-     - 0
+   * - the rest: the replay code NCO, memories and wrappers, BIST, clock
+       gates, ``corr_link``'s own cells
+     - 2,366
+     - 2,379
+     - +13
    * - ``corr_link``
      - 26,331
      - 22,533
