@@ -491,10 +491,31 @@ def run_bist_fault(rng):
     return stream, {}
 
 
+def run_gap_phases(rng):
+    stream = Stream()
+    specs = [(124, 0.5, 1.5e-4, 450, 3), (255, 0.49, -2.0e-4, 300, 5), (124, 0.5, 2.5e-4, 220, 8),
+             (190, 0.51, -1.0e-4, 160, 2)]
+    satellites = tracked_links(stream, rng, specs)
+    blocks = 8
+    data_i, data_q = mix(rng, satellites, 0, blocks * BLOCK, 200)
+    # The extra cycles add up from block to block, so the last samples of blocks 0 to 3
+    # reach each link in four different phases of its slot counter, and blocks 4 to 7 again
+    for block in range(blocks):
+        low = block * BLOCK
+        last = low + BLOCK - 1
+        extra = block % 4
+        stream.comment(f'{extra} extra cycles before the last sample of block {block}')
+        stream.samples(data_i[low:last - 1], data_q[low:last - 1], FULL)
+        stream.sample(data_i[last - 1], data_q[last - 1], FULL + extra)
+        stream.sample(data_i[last], data_q[last], FULL)
+    stream.end(DRAIN)
+    return stream, {}
+
+
 RUNS = [('workload', run_workload), ('idle', run_idle), ('loop', run_loop), ('gaps', run_gaps),
         ('overrun', run_overrun), ('core_reset', run_core_reset), ('apb_reset', run_apb_reset),
         ('relink', run_relink), ('bist', run_bist), ('access', run_access), ('cancel', run_cancel),
-        ('bist_fault', run_bist_fault)]
+        ('bist_fault', run_bist_fault), ('gap_phases', run_gap_phases)]
 
 
 # SUMMARY AND SELF-CHECKS
@@ -525,6 +546,8 @@ def check(name, model, info):
         assert any(abs(update[6]) >= 32767 for update in updates), 'code discriminator never saturates'
     if name == 'gaps':
         assert model.segments[0].history[1]['phase'][BLOCK - 1] // 64 == 1, 'link 1 not in code word 1'
+    if name == 'gap_phases':
+        assert all(powers[link][1] < powers[link][0] for link in range(LINKS)), 'a link did not lower the power'
     if name == 'overrun':
         residuals = [line for line in model.res_lines() if line not in ('x', 'mark')]
         clipped = sum(1 for line in residuals if int(line, 16) & 0xFFF in (0x7FF, 0x800))
