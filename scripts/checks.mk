@@ -189,6 +189,15 @@ check-gates-negative:
 	  | tee $(CHECKS_DIR)/gates_negative.log
 	grep -q "u_regen_gate open while link 0 is disabled" $(CHECKS_DIR)/gates_negative.log
 
+# CASES OUTSIDE THE BENCH RUNS
+# The sign-off bench check runs only the twelve cases of the design, so every
+# other case in tests/cases runs here on the same bench.
+.PHONY: check-cases
+own-checks: check-cases
+
+check-cases:
+	python3 scripts/check_cases.py --scratch $(CHECKS_DIR)/cases
+
 # CELL GROWTH
 # The top's final cells by the step that added them, and its hold buffers by
 # the pins that they serve. Figures for the run record, not a check.
