@@ -145,6 +145,15 @@ from = ["u_rst.core_q"]
 modes = ["func"]
 reason = "the release of the synchronized core reset reaches the APB side through the core-up synchronizer"
 
+# EXTRA BENCH
+# The bench check runs only the design's twelve cases, so coverage and
+# mutants get gap_phases through a second bench of the same files.
+
+[[extra_bench]]
+top = "dinard_corr_tb"
+files = ["tb/sram_faults.sv", "tb/dinard_corr_tb.sv"]
+plusargs = ["+test=gap_phases"]
+
 # COVERAGE EXCLUSIONS
 
 [[coverage.exclude]]
