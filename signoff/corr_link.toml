@@ -87,6 +87,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends on a lockup latch that holds its last bit against the next segment's clock tree"
 
+# EXTRA BENCH
+# The bench check runs only the design's twelve cases, so coverage and
+# mutants get gap_phases through a second bench of the same files.
+
+[[extra_bench]]
+top = "dinard_corr_tb"
+files = ["rtl/rst_sync.v", "rtl/smp_front.v", "rtl/cancel_stage.v", "rtl/loop_engine.v", "rtl/apb_slave.v",
+         "rtl/reg_file.v", "rtl/apb_regs.v", "rtl/mbist_ctrl.v", "rtl/dinard_corr.v", "tb/sram_faults.sv",
+         "tb/dinard_corr_tb.sv"]
+plusargs = ["+test=gap_phases"]
+
+# FAULTS
+# The wipe-off and block sum tied to the slot counter, as in design review
+# R15. Only a gap inside a block shows it.
+
+[[fault]]
+patch = "tests/faults/slot_schedule.patch"
+command = "make check-cases CHECKS_DIR=build/checks"
+says = "FAIL gap_phases"
+
 # COVERAGE EXCLUSIONS
 
 [[coverage.exclude]]
