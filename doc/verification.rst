@@ -8,8 +8,9 @@ The model and the generator are Python 3 with numpy:
 
 - ``model/dinard_model.py`` holds the model. ``TAPS`` is a constant at its
   top and is 12, as in the RTL.
-- ``model/gen_cases.py`` builds the twelve bench runs, runs them through the
-  model and writes ``tests/cases/NAME.stim`` and ``tests/cases/NAME.res``.
+- ``model/gen_cases.py`` builds the twelve bench runs and the case
+  ``gap_phases``, runs them through the model and writes
+  ``tests/cases/NAME.stim`` and ``tests/cases/NAME.res``.
 
 The cases are regenerated with ``python3 model/gen_cases.py`` (about 3 s).
 Names on the command line select runs. The seeds are fixed, so the committed
@@ -421,6 +422,220 @@ Design review cases
      - ``bist``
      - BIST started at position 100 of a block. The section after the marker
        starts on a whole clean block.
+   * - R15
+     - ``gap_phases``
+     - The last sample of a block reaches every cancelling link in each of
+       the four phases of its slot counter, and every residual matches the
+       model. See the next section.
+
+Slot phases
+-----------
+
+The wipe-off and the block sum run from the accepted sample, and the rebuild
+from the replay timer. Neither may follow the free-running slot counter of
+``link_ctrl``, which serves only the SRAM clients (design review, R15). At
+the full rate every sample of a link meets its counter in the same phase, so
+the twelve bench runs reach other phases only where a gap or an APB transfer
+happens to move them.
+
+The case ``gap_phases`` moves them on purpose. Four links are loaded and
+started with cancellation on, and 8 blocks follow at the full rate with
+noise sigma 200. The sample before the last sample of block b is followed
+by b mod 4 extra cycles, so the last sample of block b comes 0 to 3 cycles
+late. The extra cycles add up from block to block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - code, chips
+     - chip per sample
+     - Doppler, turn per sample
+     - amplitude
+     - prompt
+     - power in
+     - power out
+   * - 0
+     - 124
+     - 0.5
+     - 1.5e-4
+     - 450
+     - 3
+     - 429,561
+     - 245,788
+   * - 1
+     - 255
+     - 0.49
+     - -2.0e-4
+     - 300
+     - 5
+     - 245,788
+     - 152,440
+   * - 2
+     - 124
+     - 0.5
+     - 2.5e-4
+     - 220
+     - 8
+     - 152,440
+     - 104,561
+   * - 3
+     - 190
+     - 0.51
+     - -1.0e-4
+     - 160
+     - 2
+     - 104,561
+     - 80,524
+
+The powers are the model's means over the 8 blocks, and the generator
+asserts that every link lowers the power. The run has 1,984 samples, 46 APB
+transfers and 1,984 residual lines with no ``x``, in 12,716 to 16,028
+``clk`` cycles.
+
+The phases were measured once with a Verilator wrapper around the locked
+testbench, on the RTL of the release 1.1 change. It printed
+``dut.u_linkK.u_ctrl.slot`` in the cycle in which ``take`` is high at
+position 247 of each link. The wrapper is not kept, because the sign-off
+testbench may not reach inside the design. Links 1 to 3 receive the
+residual stream of the stage before them, in which each block leaves at
+the full rate, so their phases move by whole blocks.
+
+.. list-table:: Slot counter at the last sample of each block
+   :header-rows: 1
+
+   * - link
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - 2
+     - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 3
+     - 2
+   * - 1
+     - 2
+     - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 3
+     - 2
+   * - 2
+     - 0
+     - 1
+     - 3
+     - 2
+     - 2
+     - 3
+     - 1
+     - 0
+   * - 3
+     - 1
+     - 2
+     - 0
+     - 3
+     - 3
+     - 0
+     - 2
+     - 1
+
+Every link meets all four phases in blocks 0 to 3 and again in blocks 4
+to 7, with ``keep`` high at each of these samples.
+
+Case check
+~~~~~~~~~~
+
+The sign-off bench check runs the twelve plusargs of the design file and no
+more, so ``gap_phases`` cannot be a thirteenth bench run. It is run by our
+own check instead:
+
+.. code-block:: sh
+
+   make check-cases CHECKS_DIR=build/checks
+
+``scripts/check_cases.py`` builds the locked testbench with Verilator on the
+RTL of ``designs/dinard_corr.json``, with ``tb/sram_faults.sv``, the SRAM
+models and the clock gate cells, as the clock-gate check does. It runs every
+case in ``tests/cases`` that is not a plusarg of the design file, at
+``+period_ns=7.518``. A run fails when its last verdict is not ``BENCH
+PASS``, when any verdict is ``BENCH FAIL``, when it prints no verdict, and
+on a failed assertion or a Verilator error. The check also fails on a build
+failure, a case without its ``.stim`` or ``.res``, and when no such case is
+left. Each failed run prints ``FAIL NAME:`` with its reason. The check is
+part of ``make own-checks`` and of ``make ci``, and takes about 25 s.
+
+Both sign-off configurations name ``gap_phases`` as an extra testbench of
+the same files, so that coverage and mutants count it. The sign-off bench
+check does not run an extra testbench, and a release run does not count it
+for coverage and mutants, so at a release ``gap_phases`` is held only by
+``make check-cases``.
+
+Slot schedule fault
+~~~~~~~~~~~~~~~~~~~
+
+``tests/faults/slot_schedule.patch`` is a fault of the partition's sign-off
+configuration. It runs the wipe-off pair and the block sum in the slot cycle
+that the block's first sample set, so a sample that comes late waits up to
+three cycles for it. The replay timer still counts from the accepted last
+sample. This is the first outcome of R15, with ``BQ`` complete at E+7 and
+the amplitude latched at E+5. The rebuild products stay on the replay timer,
+so the bound assertions do not fire and only the residuals show it.
+
+.. code-block:: sh
+
+   signoff run signoff/corr_link.toml --only faults --out build/faults
+
+The fault passed (``the command exited with 2 and printed 'FAIL
+gap_phases'``). On the patched RTL ``gap_phases`` gives 1,488 residual
+mismatches, which are the 248 samples of each of the six blocks of link 0
+with 1 to 3 extra cycles. The fault keeps the phase of each block's first
+sample, so links 1 to 3, whose blocks arrive without a gap inside, are not
+disturbed by it.
+
+We also ran the twelve bench runs on the patched RTL, with the same
+Verilator build. Four of them catch the fault as well, because a pause or
+an APB transfer inside a block moves the phase there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result on the patched RTL
+   * - ``gaps``
+     - 3,368 residual mismatches
+   * - ``relink``
+     - 225 residual mismatches
+   * - ``access``
+     - 260 errors, 248 of them residual mismatches
+   * - ``cancel``
+     - 248 residual mismatches
+   * - ``workload``, ``idle``, ``loop``, ``overrun``, ``core_reset``,
+       ``apb_reset``, ``bist``, ``bist_fault``
+     - ``BENCH PASS``
+
+The sign-off bench check is therefore expected to fail on the patch too,
+but we did not run it on the patched RTL. The fault's entry judges
+``make check-cases`` alone.
+
+Adding the case left every committed case file as it was, and ``signoff
+lock`` passed with 0 of 28 locked files changed. Not run for this change:
+
+- gate-level simulation of ``gap_phases``;
+- a variant of the fault in which the replay waits for the slot counter,
+  which is the second outcome of R15 (subtraction at E+13);
+- a fault that ties the schedule to one fixed phase of the counter instead
+  of the phase of the block's first sample.
 
 Coverage and mutants
 --------------------
@@ -468,6 +683,12 @@ so its mutants are drawn in ``corr_link`` and must show at the top's ports.
      - 99.3 %
      - 29 of 30
      - 18 of 20
+   * - ``dinard_corr``
+     - slot phases
+     - 99.8 %
+     - 99.4 %
+     - 29 of 30
+     - 18 of 20
    * - ``corr_link``
      - before
      - 98.9 %
@@ -498,6 +719,12 @@ so its mutants are drawn in ``corr_link`` and must show at the top's ports.
      - 99.7 %
      - 27 of 30
      - 18 of 20
+   * - ``corr_link``
+     - slot phases
+     - 100 %
+     - 99.7 %
+     - 27 of 30
+     - 18 of 20
 
 The bars are 90 % of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic, and both levels meet them. The memory faults
@@ -515,6 +742,12 @@ write strobes, changed the RTL and with it both draws. The rows from
 and the lock threshold of link 1 in ``loop`` catch a ``LOCK_THR`` strobe
 that fires on every other access and a ``LOCKED`` that no longer
 compares.
+
+The "slot phases" rows are measured on the RTL of the release 1.1 change,
+with ``gap_phases`` as an extra testbench. Sign-off prints the same figures
+for the twelve bench runs alone, so the case adds no line, branch or mutant
+to either level. It guards a timing that only a gap inside a block
+shows. Every survivor of both draws falls in a group of the table below.
 
 Exclusions, each with its reason, stand in the sign-off configurations of
 both levels. They cover the 16-bit clamps of the stages and of the rebuilt
