@@ -191,7 +191,11 @@ check-gates-negative:
 
 # CELL GROWTH
 # The top's final cells by the step that added them, and its hold buffers by
-# the pins that they serve. Figures for the run record, not a check.
+# the pins that they serve, and placement repair's fanout trees by their
+# driver. Figures for the run record, not a check. The trees are read from
+# the placed database, because later rounds insert buffers into them.
+TOP_PLACE_ODB ?= $(BUILD)/dinard_corr/place.odb
+
 .PHONY: report-cells
 report-cells:
 	@mkdir -p $(CHECKS_DIR)/cells
@@ -199,3 +203,5 @@ report-cells:
 	  | grep "^GROWTH" | tee $(CHECKS_DIR)/cells/growth.txt
 	DB=$(abspath $(TOP_FINAL_ODB)) openroad -exit -no_init -threads 1 scripts/hold_trace.tcl \
 	  | grep "^HOLD" | tee $(CHECKS_DIR)/cells/hold.txt
+	DB=$(abspath $(TOP_PLACE_ODB)) MIN_BUFFERS=5 openroad -exit -no_init -threads 1 scripts/fanout_trees.tcl \
+	  | grep "^FANOUT" | tee $(CHECKS_DIR)/cells/fanout.txt
