@@ -2,11 +2,13 @@
 # Groups the buffers of placement repair by the driver at the root of their
 # tree, and counts the loads that each tree serves and where they lie: the
 # partition for a partition pin, otherwise the spine module of the cell.
-# Names as in cell_growth.tcl. A root in a port buffer is followed to its
-# port, and a root in a plain buffer or inverter to the cell before it.
+# The placement stage's repair names its tree buffers place or fanout, and
+# cell_growth.tcl counts the second kind as design-rule repair. A root in a
+# port buffer is followed to its port, and a root in a plain buffer or
+# inverter to the cell before it.
 read_db $::env(DB)
 set block [ord::get_db_block]
-set tree_pattern {^place[0-9]+$}
+set tree_pattern {^(place|fanout)[0-9]+$}
 set minimum [expr {[info exists ::env(MIN_BUFFERS)] ? $::env(MIN_BUFFERS) : 1}]
 
 proc leaf_name {inst} {
