@@ -26,34 +26,110 @@ proc clock_port {inst} {
   error "no clock port found behind [$inst getName]"
 }
 
-# Threads the flops from first_net on, through a lockup latch to last_net.
-proc stitch_segment {flops first_net last_net name} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set strip [expr {20 * [$block getDbUnitsPerMicron]}]
-  set order [snake_order $flops $strip]
-  set previous $first_net
-  foreach inst $order {
-    [$inst findITerm SCD] connect $previous
-    set previous [output_net [$inst findITerm Q] "scan_q_[$inst getId]"]
+# The clock gate behind a flop, or its clock port where it is ungated. The
+# chains are stitched before the clock tree, so a gated flop's clock net is
+# driven by its gate.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [clock_port $inst]
+  }
+  return [[$driver getInst] getName]
+}
+
+proc is_first_stage {inst} {
+  regexp {(^|/)meta(\$|$)} [string map {\\ {}} [$inst getName]]
+}
+
+# Flops of one band grouped by clock gate, so that a chain leaves each gated
+# branch once. The groups follow one another in the mean position of their
+# flops along the band's snake, and each keeps its flops in snake order.
+proc group_order {flops strip} {
+  set members [dict create]
+  set position [dict create]
+  set index 0
+  foreach inst [snake_order $flops $strip] {
+    set group [clock_group $inst]
+    dict lappend members $group $inst
+    dict incr position $group $index
+    incr index
+  }
+  set keyed {}
+  dict for {group insts} $members {
+    lappend keyed [list [expr {double([dict get $position $group]) / [llength $insts]}] $insts]
+  }
+  set groups {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend groups [lindex $item 1]
   }
 
-  set tail [lindex $order end]
+  # No chain ends on a synchronizer's first stage.
+  set last [lindex $groups end]
+  set keep {}
+  set moved {}
+  foreach inst $last {
+    if {[is_first_stage $inst]} {
+      lappend moved $inst
+    } else {
+      lappend keep $inst
+    }
+  }
+  if {[llength $keep] == 0} {
+    error "the last clock group of a band holds synchronizer first stages only"
+  }
+  lset groups end [concat $moved $keep]
+  return $groups
+}
+
+# A lockup latch after tail, open while the clock is low, from data to out.
+# Its clock is the named net.
+proc lockup_latch {tail data out clock name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$name"]
   set tie [odb::dbInst_create $block [$db findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]] \
     "scan_lockup_tie_$name"]
   set release [odb::dbNet_create $block "scan_lockup_release_$name"]
   [$tie findITerm [lindex $::env(TIEHI_CELL_AND_PORT) 1]] connect $release
   [$latch findITerm RESET_B] connect $release
-  [$latch findITerm D] connect $previous
-  # The latch takes the ungated clock at its port, so that the tree hangs it
-  # on a leaf near the latch. On the tail flop's net it could land behind a
-  # clock gate whose other sinks lie across the die.
-  [$latch findITerm GATE_N] connect [[$block findBTerm [clock_port $tail]] getNet]
-  [$latch findITerm Q] connect $last_net
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect $clock
+  [$latch findITerm Q] connect $out
   set box [$tail getBBox]
   place_at $latch [$box xMax] [$box yMin]
   place_at $tie [$box xMax] [$box yMin]
+}
+
+# Threads the flops from first_net on, group by group, to last_net. Where
+# the chain passes from one clock group to the next, a lockup latch on the
+# launching branch holds the bit for half a cycle: before the tree is built
+# the skew between two branches is not known, and the release tree needed
+# hold delay across every pair of the register file's gates. The last latch
+# takes the ungated clock at its port, so that the tree hangs it on a leaf
+# near the latch. On the tail flop's net it could land behind a clock gate
+# whose other sinks lie across the die.
+proc stitch_segment {flops first_net last_net name} {
+  set block [ord::get_db_block]
+  set strip [expr {20 * [$block getDbUnitsPerMicron]}]
+  set groups [group_order $flops $strip]
+  set previous $first_net
+  set crossing 0
+  foreach group $groups {
+    if {$crossing} {
+      set net [odb::dbNet_create $block "scan_cross_${name}_$crossing"]
+      lockup_latch $tail $previous $net [[$tail findITerm CLK] getNet] ${name}_$crossing
+      set previous $net
+    }
+    foreach inst $group {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net [$inst findITerm Q] "scan_q_[$inst getId]"]
+      set tail $inst
+    }
+    incr crossing
+  }
+  lockup_latch $tail $previous $last_net [[$block findBTerm [clock_port $tail]] getNet] $name
+  return [llength $groups]
 }
 
 # A chain's last lockup latch stands at the core's point nearest to its
@@ -91,8 +167,8 @@ proc stitch_top_segments {report_file} {
   # Chain 4
   set scan_in [$block findBTerm "scan_in\[4\]"]
   set scan_out [$block findBTerm "scan_out\[4\]"]
-  stitch_segment $apb_flops [$scan_in getNet] [free_output_port $scan_out] apb
-  puts $report "chain 4: [llength $apb_flops] apb_clk flops, scan_in\[4\] to scan_out\[4\]"
+  set groups [stitch_segment $apb_flops [$scan_in getNet] [free_output_port $scan_out] apb]
+  puts $report "chain 4: [llength $apb_flops] apb_clk flops in $groups clock groups, scan_in\[4\] to scan_out\[4\]"
 
   # Chains 0 to 3
   set core_flops [lsort -integer -index 0 $core_flops]
@@ -135,10 +211,10 @@ proc stitch_top_segments {report_file} {
     }
     set segment_net [odb::dbNet_create $block "scan_segment_$chain"]
     $exit connect $segment_net
-    stitch_segment $band $segment_net $port_net core_$chain
+    set groups [stitch_segment $band $segment_net $port_net core_$chain]
     place_beside_port [$block findInst scan_lockup_core_$chain] [$block findBTerm "scan_out\[$chain\]"]
     place_beside_port [$block findInst scan_lockup_tie_core_$chain] [$block findBTerm "scan_out\[$chain\]"]
-    puts $report "chain $chain: [llength $band] clk flops, u_link3/scan_out\[$chain\] to scan_out\[$chain\] ($removed placement buffers removed)"
+    puts $report "chain $chain: [llength $band] clk flops in $groups clock groups, u_link3/scan_out\[$chain\] to scan_out\[$chain\] ($removed placement buffers removed)"
   }
   close $report
 }
