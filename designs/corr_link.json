@@ -31,7 +31,6 @@
   "bench": {
     "top": "dinard_corr_tb",
     "files": [
-      "rtl/rst_copy.v",
       "rtl/rst_sync.v",
       "rtl/smp_front.v",
       "rtl/cancel_stage.v",

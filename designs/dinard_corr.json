@@ -14,7 +14,6 @@
     "rtl/link_ctrl.v",
     "rtl/mbist.v",
     "rtl/corr_link.v",
-    "rtl/rst_copy.v",
     "rtl/rst_sync.v",
     "rtl/smp_front.v",
     "rtl/cancel_stage.v",

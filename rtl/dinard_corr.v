@@ -27,14 +27,12 @@ module dinard_corr (
 
   // RESETS
   wire link_rst_n;
-  wire [7:0] core_rst_n;  // regs, front, stages 0 to 3, loop engine, BIST and residual
+  wire core_rst_n;
   wire mem_en;
   wire core_alarm_n;
   wire apb_sync_rst_n;
 
-  rst_sync #(
-    .SEGMENTS(8)
-  ) u_rst (
+  rst_sync u_rst (
     .clk(clk),
     .rst_n(rst_n),
     .apb_clk(apb_clk),
@@ -59,7 +57,7 @@ module dinard_corr (
 
   smp_front u_front (
     .clk(clk),
-    .rst_n(core_rst_n[1]),
+    .rst_n(core_rst_n),
     .hold(bist_running),
     .smp_valid(smp_valid),
     .smp_i(smp_i),
@@ -91,7 +89,7 @@ module dinard_corr (
     for (k = 0; k < 4; k = k + 1) begin : g_stage
       cancel_stage u_stage (
         .clk(clk),
-        .rst_n(core_rst_n[2+k]),
+        .rst_n(core_rst_n),
         .test_en(test_en),
         .restart(bist_running),
         .mem_en(mem_en),
@@ -124,8 +122,8 @@ module dinard_corr (
   wire [11:0] sat_i = (last_i[15:11] == {5{last_i[15]}}) ? last_i[11:0] : {last_i[15], {11{~last_i[15]}}};
   wire [11:0] sat_q = (last_q[15:11] == {5{last_q[15]}}) ? last_q[11:0] : {last_q[15], {11{~last_q[15]}}};
 
-  always @(posedge clk or negedge core_rst_n[7]) begin
-    if (!core_rst_n[7]) begin
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       res_valid <= 1'b0;
       res_data <= 24'd0;
     end else begin
@@ -268,7 +266,7 @@ module dinard_corr (
 
   mbist_ctrl u_mbist (
     .clk(clk),
-    .rst_n(core_rst_n[7]),
+    .rst_n(core_rst_n),
     .test_en(test_en),
     .start(bist_start),
     .running(bist_running),
@@ -314,7 +312,7 @@ module dinard_corr (
 
   loop_engine u_loop (
     .clk(clk),
-    .rst_n(core_rst_n[6]),
+    .rst_n(core_rst_n),
     .test_en(test_en),
     .ep_done(ep_done),
     .ep_bank(ep_bank),
@@ -347,7 +345,7 @@ module dinard_corr (
   // APB AND REGISTERS
   apb_regs u_regs (
     .clk(clk),
-    .rst_n(core_rst_n[0]),
+    .rst_n(core_rst_n),
     .test_en(test_en),
     .apb_clk(apb_clk),
     .apb_rst_n(apb_sync_rst_n),

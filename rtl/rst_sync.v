@@ -1,14 +1,12 @@
 // Reset synchronizers and the core reset sequence of the top.
-module rst_sync #(
-  parameter SEGMENTS = 1
-) (
+module rst_sync (
   input      clk,
   input      rst_n,
   input      apb_clk,
   input      apb_rst_n,
   input      test_mode,
   output     link_rst_n,     // synchronized core reset for the partitions
-  output [SEGMENTS-1:0] core_rst_n,  // top core logic, two cycles after the memories stop
+  output     core_rst_n,     // top core logic, two cycles after the memories stop
   output     mem_en,         // delay-line enables allowed
   output     core_alarm_n,   // unsynchronized core reset, for the APB side
   output     apb_sync_rst_n
@@ -21,36 +19,20 @@ module rst_sync #(
   reg sync;
   reg delay1;
   reg delay2;
+  reg core_q;
   reg mem_q;
-  wire [SEGMENTS-1:0] core_q;
 
   always @(posedge clk) begin
     meta <= rst_n;
     sync <= meta;
     delay1 <= sync;
     delay2 <= delay1;
-    mem_q <= sync & delay1 & delay2 & core_q[0];
+    core_q <= delay2;
+    mem_q <= sync & delay1 & delay2 & core_q;
   end
 
-  // CORE RESET COPIES
-  // One copy of the last stage for each spine segment, placed among the
-  // segment's flops, so that no reset net spans the die. Each copy is an
-  // instance of its own: Yosys merges equal flops within a module, not
-  // across kept instances.
-  genvar k;
-
-  generate
-    for (k = 0; k < SEGMENTS; k = k + 1) begin : g_copy
-      rst_copy u_copy (
-        .clk(clk),
-        .d(delay2),
-        .q(core_q[k])
-      );
-    end
-  endgenerate
-
   assign link_rst_n = sync | test_mode;
-  assign core_rst_n = core_q | {SEGMENTS{test_mode}};
+  assign core_rst_n = core_q | test_mode;
   assign mem_en = mem_q | test_mode;
   assign core_alarm_n = rst_n | test_mode;
 
