@@ -136,7 +136,7 @@ define write_link_view
 endef
 
 $(LINK_VIEW_DIR)/source.sig: $(LINK_VIEW_DB) FORCE
-	$(call signature,$(LINK_COMMON) flow/corr_link/views.tcl $<)
+	$(call signature,$(LINK_COMMON) flow/corr_link/views.tcl flow/scripts/pin_antenna.tcl $<)
 
 # The SDC leaves its drivers out with SDC_NO_DRIVERS, because
 # write_timing_model counts the clock port's driver into every arc.

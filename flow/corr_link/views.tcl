@@ -7,8 +7,13 @@ read_db $database
 # ABSTRACT
 # Every layer that holds a shape is obstructed whole, so the top reaches the
 # partition only at its pins. The supply pins stay on TopMetal1.
+# write_abstract_lef gives the pins no antenna values, and without them the
+# top's antenna check passes every net into the partition. They are added
+# from the partition's own cells and wires.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/corr_link.lef
+  source [file dirname [info script]]/../scripts/pin_antenna.tcl
+  write_pin_antennas $::env(BUILD_DIR)/corr_link.lef
   exit
 }
 
