@@ -1,0 +1,102 @@
+Partition antenna values
+========================
+
+The top ``dinard_corr`` places the four ``corr_link`` partitions from an
+abstract LEF. ``write_abstract_lef`` gives that abstract no antenna values,
+so the top's ``check_antennas`` saw no gate behind a partition input and no
+diffusion behind a partition output. The route stage therefore placed an
+``sg13g2_antennanp`` beside every partition input and beside every top gate
+that a partition output drives, before global routing: 813 of the release
+build's 924 diodes.
+
+Cause and fix
+-------------
+
+We tested OpenROAD 26Q2 on a small block with one input and one output on
+Metal2 and a 1 mm Metal2 wire on each:
+
+- ``ANTENNAGATEAREA`` of a block pin is used (ratio 400 against 200, with or
+  without ``ANTENNAMODEL``). Its ``LAYER`` is ignored.
+- ``ANTENNADIFFAREA`` of a block output is used, and protects the net.
+- ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` are read but do
+  not change the ratio, so the partition's own wire is not counted.
+
+The partition's abstract now carries LEF 5.8 antenna values on each of its
+194 signal pins (``flow/scripts/pin_antenna.tcl``, run by the view rule after
+``write_abstract_lef``). They are summed over the pin's net in the
+partition's final database, with the cell values from the kit's cell LEF and
+the SRAM LEFs: gate area of the inputs behind the pin, diffusion area of the
+drivers and diodes, and the net's metal and cut area by layer. Every input
+has gate area (87) and every output diffusion area (107). The blanket diodes
+are gone from ``flow/dinard_corr/route.tcl``, and ``repair_antennas`` with
+its margin of 10% decides every net.
+
+The partition's own wire at an input, summed over all layers, gives a median
+ratio of 28 against its gate, 75 or less at 85 of the 87 inputs, and 260 and
+417 at ``scan_in[2]`` and ``scan_in[1]``. No margin covers that for every
+net without adding diodes across the whole top, so the decks on the merged
+GDS remain the judge for nets into the partitions.
+
+Proof on the release data
+-------------------------
+
+The release ``final.odb`` was taken with its 813 partition diodes removed
+(their wire stubs stay, which errs on the safe side) and streamed with the
+partition's GDS merged. ``check_antennas`` ran on it with the old and the
+new abstract, and the stricter antenna deck of sign-off's closing notes
+(IHP SG13G2 section) ran on the GDS at two threads (24 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets over the limit
+     - into a partition
+   * - ``check_antennas``, old abstract
+     - 75
+     - 0
+   * - ``check_antennas``, new abstract
+     - 26
+     - 7
+   * - stricter deck, GDS
+     - 297 markers at 46 places
+     - 12 places inside partitions
+
+The seven partition nets that the check names are ``u_link0`` ``in_q[5]``,
+``in_q[9]`` and ``in_i[6]``, ``u_link1`` ``scan_in[0]`` and ``scan_in[1]``,
+and ``u_link2`` ``in_i[9]``. The deck's markers inside the partitions fall
+in the same three partitions. Its markers on top gates lie on 17 of the 19
+top nets that the check names, all of them nets from partition outputs whose
+top wire reaches the gate on Metal3 before the partition pin joins on
+Metal4. The deck also marks gates on ``rg_q[50]``, ``link_bist_done[2]``,
+``ep_bank[2]`` and ``eco7_partition_input_2711847``, which the check passes.
+The worst ratio is 444.
+
+.. list-table::
+   :header-rows: 1
+
+   * - diodes in the route stage
+     - release build
+     - this change
+   * - at the partitions' edges
+     - 813
+     - 0
+   * - asked for by the check (routed release wires, margin 0)
+     - 0
+     - 26 nets
+
+What was not run
+----------------
+
+- The route stage itself on the release ``cts.odb`` with the new abstract
+  (global route, repair at 10%, detailed route at 4 threads), so the diode
+  count after ``repair_antennas`` and its ``check_antennas`` are not known.
+  The counts above come from the routed release wires.
+- The kit's own antenna deck (``run_drc.py --antenna_only``) was still
+  running when this note was written.
+- The deck markers inside partitions were placed by partition, not matched
+  to their pins, and the four top nets that only the deck marks were not
+  examined. The margin for nets into the partitions is therefore not
+  settled.
+- The hand-off read-back was not run on the new abstract. Apart from the
+  antenna lines, the abstract is identical to the release one.
