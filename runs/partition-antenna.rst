@@ -44,7 +44,10 @@ The release ``final.odb`` was taken with its 813 partition diodes removed
 (their wire stubs stay, which errs on the safe side) and streamed with the
 partition's GDS merged. ``check_antennas`` ran on it with the old and the
 new abstract, and the stricter antenna deck of sign-off's closing notes
-(IHP SG13G2 section) ran on the GDS at two threads (24 minutes).
+(IHP SG13G2 section) ran on the GDS at two threads (24 minutes), beside the
+kit's own deck (``run_drc.py --antenna_only``, two threads, 27 minutes). The
+kit's deck credits a driver that only a higher metal joins, so it passes
+what the stricter deck marks.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +64,9 @@ new abstract, and the stricter antenna deck of sign-off's closing notes
    * - stricter deck, GDS
      - 297 markers at 46 places
      - 12 places inside partitions
+   * - kit's antenna deck, GDS
+     - 0
+     - 0
 
 The seven partition nets that the check names are ``u_link0`` ``in_q[5]``,
 ``in_q[9]`` and ``in_i[6]``, ``u_link1`` ``scan_in[0]`` and ``scan_in[1]``,
@@ -92,8 +98,6 @@ What was not run
   (global route, repair at 10%, detailed route at 4 threads), so the diode
   count after ``repair_antennas`` and its ``check_antennas`` are not known.
   The counts above come from the routed release wires.
-- The kit's own antenna deck (``run_drc.py --antenna_only``) was still
-  running when this note was written.
 - The deck markers inside partitions were placed by partition, not matched
   to their pins, and the four top nets that only the deck marks were not
   examined. The margin for nets into the partitions is therefore not
