@@ -9,6 +9,58 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 
+# PARTITION ANTENNAS
+# The checker treats a partition output's diffusion as joined at every
+# layer, but it joins only on the pin's own layer. Where the pin is on
+# Metal4, the top's Metal2 and Metal3 wire to a gate is made before that
+# join, so a diode is placed beside each gate that such a pin drives. Each
+# partition input also gets one, because the checker leaves out the
+# partition's own wire behind the pin. A Metal2 output needs none: its
+# diffusion joins before any top wire that reaches the gate.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+
+proc pin_layer {iterm} {
+  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+  [[lindex [$mpin getGeometry] 0] getTechLayer] getName
+}
+
+foreach partition [macros_of corr_link] {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+      continue
+    }
+    if {[pin_layer $iterm] eq "Metal2"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+        lassign [$gate getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "Placed $diodes diodes at the partitions' edges."
+global_connect
+detailed_placement
+check_placement -verbose
+
 # TOPMETAL1 TRACKS
 # A TopMetal1 wire is 1.64 um wide with 1.64 um spacing, so wires on the
 # floorplan's 2.28 um tracks collided. Its tracks are laid again 3.28 um
@@ -41,10 +93,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # ANTENNAS
 # The partition's abstract gives each pin the gate and diffusion area behind
-# it, so the check judges nets across its edge and diodes go only where it
-# asks. The checker does not count the partition's own wire at an input
-# (ANTENNAPARTIALMETALAREA), so nets into the partition are left to the
-# antenna decks on the merged GDS.
+# it, so the check also judges the nets across its edge.
 repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 global_connect
