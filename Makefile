@@ -32,7 +32,7 @@ include scripts/checks.mk
 .PHONY: ci ci-function-link ci-function-top
 ci:
 	$(MAKE) -j3 NUM_CORES=4 ci-function-link ci-function-top ci-flow
-	$(MAKE) NUM_CORES=4 CHECKS_DIR=$(abspath $(BUILD))/checks check-gates
+	$(MAKE) NUM_CORES=4 check-gates
 
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 

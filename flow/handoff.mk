@@ -8,7 +8,7 @@ LINK_FINAL_DIR ?= $(BUILD)/corr_link/final
 PARTITION_VIEWS ?= $(BUILD)/corr_link/views
 TOP_SIGNOFF ?= $(BUILD)/signoff/dinard_corr
 LINK_SIGNOFF ?= $(BUILD)/signoff/corr_link
-CHECKS_DIR ?= /var/cache/dinard/checks
+CHECKS_DIR ?= $(abspath $(BUILD))/checks
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift

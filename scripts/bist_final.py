@@ -221,7 +221,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", default="build/handoff/dinard_corr.v")
     parser.add_argument("--link-netlist", default="build/handoff/corr_link.v")
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/bist")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/bist"))
     parser.add_argument("--build", help="folder of the bench build, by default obj under the scratch folder")
     parser.add_argument("--root", default=str(PROJECT), help="folder whose tests/cases the bench reads")
     parser.add_argument("--jobs", type=int, default=3)

@@ -20,7 +20,7 @@ class Unreadable(Exception):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plusargs", nargs="*", default=[])
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/gates")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/gates"))
     args = parser.parse_args()
     scratch = Path(args.scratch).resolve()
     scratch.mkdir(parents=True, exist_ok=True)

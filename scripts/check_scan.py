@@ -215,7 +215,7 @@ def main():
     parser.add_argument("level", choices=["corr_link", "dinard_corr"])
     parser.add_argument("--link-netlist", default="build/signoff/corr_link/layout/final.v")
     parser.add_argument("--top-netlist", default="build/signoff/dinard_corr/layout/final.v")
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/scan")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/scan"))
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     scratch = Path(args.scratch).resolve()

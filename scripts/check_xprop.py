@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--netlist", nargs="*", help="final netlists of the top and corr_link; the RTL without")
     parser.add_argument("--samples", type=int, default=1500)
     parser.add_argument("--plusargs", nargs="*", default=[])
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/xprop")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/xprop"))
     args = parser.parse_args()
     scratch = Path(args.scratch).resolve()
     scratch.mkdir(parents=True, exist_ok=True)

@@ -1,7 +1,7 @@
 # FINAL DATA
 # signoff's whole run of each level leaves the netlist, parasitics and ir
 # results under its own folder. Override these to run on a stand-in.
-CHECKS_DIR ?= /var/cache/dinard/checks
+CHECKS_DIR ?= $(abspath $(BUILD))/checks
 TOP_SIGNOFF ?= $(BUILD)/signoff/dinard_corr
 LINK_SIGNOFF ?= $(BUILD)/signoff/corr_link
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v

@@ -8,6 +8,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+PROJECT = Path(__file__).resolve().parent.parent
+
 PEAK_SCALE = 1.25
 LIMIT_SHARE = 0.70
 TECH_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
@@ -325,7 +327,7 @@ def main():
     parser.add_argument("--ir", default="build/signoff/dinard_corr/ir", help="signoff's ir folder")
     parser.add_argument("--odb", default="build/dinard_corr/final/final.odb")
     parser.add_argument("--lef", default=str(TECH_LEF))
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/density")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/density"))
     args = parser.parse_args()
 
     try:

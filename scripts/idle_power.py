@@ -129,7 +129,7 @@ def main():
     parser.add_argument("--link-signoff", default="build/signoff/corr_link")
     parser.add_argument("--top-odb", default="build/dinard_corr/final/final.odb")
     parser.add_argument("--link-odb", default="build/corr_link/final/final.odb")
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/idle_power")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/idle_power"))
     args = parser.parse_args()
     args.top_netlist = Path(args.top_signoff, "layout/final.v").resolve()
     args.link_netlist = Path(args.link_signoff, "layout/final.v").resolve()

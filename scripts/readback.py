@@ -286,7 +286,7 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--top-signoff", default="build/signoff/dinard_corr")
     parser.add_argument("--link-signoff", default="build/signoff/corr_link")
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/readback")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/readback"))
     args = parser.parse_args()
     handoff = Path(args.handoff).resolve()
     scratch = Path(args.scratch).resolve()
