@@ -127,6 +127,8 @@ runs/corr_link.png: $(LINK_DIR)/final/final.odb
 # written in a session of its own.
 LINK_VIEW_DB = $(firstword $(wildcard $(LINK_DIR)/final/final.odb) $(LINK_DIR)/place.odb)
 LINK_VIEW_DIR = $(LINK_DIR)/views
+LINK_VIEW_SETTINGS = flow/corr_link/views.mk
+include $(LINK_VIEW_SETTINGS)
 
 # $(call write_link_view,VIEW,VARIABLES)
 define write_link_view
@@ -136,7 +138,7 @@ define write_link_view
 endef
 
 $(LINK_VIEW_DIR)/source.sig: $(LINK_VIEW_DB) FORCE
-	$(call signature,$(LINK_COMMON) flow/corr_link/views.tcl $<)
+	$(call signature,$(LINK_COMMON) $(LINK_VIEW_SETTINGS) flow/corr_link/views.tcl $<)
 
 # The SDC leaves its drivers out with SDC_NO_DRIVERS, because
 # write_timing_model counts the clock port's driver into every arc.

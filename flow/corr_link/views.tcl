@@ -35,7 +35,31 @@ if {[file tail $database] ne "final.odb"} {
   read_spef $::env(BUILD_DIR)/corr_link_$view.spef
 }
 
-# The clock's source latency belongs to the top.
+# CLOCK EDGE
+# The clock's source latency belongs to the top. Its edge at clk is the one
+# that the top's clock buffer gives, since an ideal edge read the partition's
+# insertion delay and clock-to-output arcs shorter than the flat netlist.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name corr_link_$view -cell_name corr_link \
-  $::env(BUILD_DIR)/corr_link_$view.lib
+set_input_transition [dict get $::env(VIEW_CLOCK_SLEW) $view] [get_ports clk]
+
+set library $::env(BUILD_DIR)/corr_link_$view.lib
+write_timing_model -library_name corr_link_$view -cell_name corr_link $library
+
+# INPUT SLEW LIMIT
+# The view's setup and hold are scalars taken with a sharp edge at each
+# input, which hides what a slow edge costs the gates behind the pin. Every
+# data input gets a max_transition, so that the top's repair keeps its edges
+# within the range where the view holds.
+set limit $::env(VIEW_INPUT_MAX_TRANSITION)
+set lines {}
+set pin ""
+foreach line [split [exec cat $library] "\n"] {
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
+  lappend lines $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+    lappend lines "${indent}max_transition : $limit;"
+  }
+}
+set file [open $library w]
+puts -nonewline $file [join $lines "\n"]
+close $file
