@@ -2,6 +2,7 @@ source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/../scripts/corner_rc.tcl
 source [file dirname [info script]]/../scripts/scan.tcl
 source [file dirname [info script]]/../scripts/top_scan.tcl
+source [file dirname [info script]]/../scripts/top_figures.tcl
 
 read_stage pdn
 read_constraints
@@ -87,6 +88,7 @@ set summary [open $::env(BUILD_DIR)/reports/place_summary.txt w]
 puts $summary [format "placed_cells %d" [placed_cells]]
 puts $summary [format "cell_area_um2 %.0f" [cell_area]]
 puts $summary [format "strip_utilization_pct %.1f" [expr {100 * [cell_area] / $row_area}]]
+puts $summary [format "partition_input_slew_ns %.3f" [partition_input_slew]]
 foreach {name value} [stage_slacks] {
   puts $summary [format "%s %.3f" $name $value]
 }

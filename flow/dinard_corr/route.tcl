@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/../scripts/corner_rc.tcl
+source [file dirname [info script]]/../scripts/top_figures.tcl
 
 read_stage cts
 set ::clock_tree_built 1
@@ -85,6 +86,10 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 report_stage_timing $reports/groute_repair_timing.rpt
+set summary [open $reports/groute_summary.txt w]
+puts $summary [format "partition_input_slew_ns %.3f" [partition_input_slew]]
+close $summary
+puts [exec cat $reports/groute_summary.txt]
 
 # DETAILED ROUTE
 # The markers are written every fourth pass, to see where a slow run stalls.

@@ -31,7 +31,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sig
 top-pdn: $(TOP_DIR)/pdn.odb
 
 $(TOP_DIR)/place.sig: $(TOP_DIR)/pdn.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/scan.tcl flow/scripts/top_scan.tcl flow/dinard_corr/place.tcl $<)
+	$(call signature,$(TOP_COMMON) flow/scripts/scan.tcl flow/scripts/top_scan.tcl flow/scripts/top_figures.tcl flow/dinard_corr/place.tcl $<)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/place.tcl,$(TOP_DIR))
@@ -69,7 +69,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sig
 top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/route.sig: $(TOP_DIR)/cts.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/dinard_corr/route.tcl $<)
+	$(call signature,$(TOP_COMMON) flow/scripts/top_figures.tcl flow/dinard_corr/route.tcl $<)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/route.tcl,$(TOP_DIR))
