@@ -96,11 +96,11 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco9.odb
+top-eco: $(TOP_DIR)/eco5.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
-# The last round repairs only design rules, after the hold repair of the
+# The third round repairs only design rules, after the hold repair of the
 # second.
 $(TOP_DIR)/eco3.sig: $(TOP_DIR)/eco2.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/scripts/eco_final.tcl $<)
@@ -119,51 +119,15 @@ $(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco3,extract4)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco3 ECO_TO=eco4,eco4)
 
-# Registers that the tree builder left on clock trunks move to the nearest
-# leaf, and timing is repaired after the move.
+# Gate pins that still break an antenna rule get a buffer beside them.
 $(TOP_DIR)/eco5.sig: $(TOP_DIR)/eco4.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_clock.tcl $<)
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_antenna.tcl $<)
 
 $(TOP_DIR)/eco5.odb: $(TOP_DIR)/eco5.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco4,extract5)
-	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_clock.tcl,$(TOP_DIR),ECO_FROM=eco4 ECO_TO=eco5,eco5)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_antenna.tcl,$(TOP_DIR),ECO_FROM=eco4 ECO_TO=eco5,eco5)
 
-# The clock-sink round repairs timing before the moved registers' new leaf
-# nets have wires, so a timing round on its extracted wires follows it. It
-# saves the database unchanged where that timing passes.
-$(TOP_DIR)/eco6.sig: $(TOP_DIR)/eco5.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_timing.tcl $<)
-
-$(TOP_DIR)/eco6.odb: $(TOP_DIR)/eco6.sig
-	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco5,extract6)
-	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco5 ECO_TO=eco6,eco6)
-
-# Nets whose edge reaches a partition input too slowly for the partition's
-# view get a buffer at their driver.
-$(TOP_DIR)/eco7.sig: $(TOP_DIR)/eco6.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_inputs.tcl $<)
-
-$(TOP_DIR)/eco7.odb: $(TOP_DIR)/eco7.sig
-	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco6,extract7)
-	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_inputs.tcl,$(TOP_DIR),ECO_FROM=eco6 ECO_TO=eco7,eco7)
-
-# A last timing round on the extracted wires of the partition-input round.
-$(TOP_DIR)/eco8.sig: $(TOP_DIR)/eco7.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_last.tcl $<)
-
-$(TOP_DIR)/eco8.odb: $(TOP_DIR)/eco8.sig
-	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco7,extract8)
-	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_last.tcl,$(TOP_DIR),ECO_FROM=eco7 ECO_TO=eco8,eco8)
-
-# Gate pins that still break an antenna rule get a buffer beside them.
-$(TOP_DIR)/eco9.sig: $(TOP_DIR)/eco8.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_antenna.tcl $<)
-
-$(TOP_DIR)/eco9.odb: $(TOP_DIR)/eco9.sig
-	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco8,extract9)
-	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_antenna.tcl,$(TOP_DIR),ECO_FROM=eco8 ECO_TO=eco9,eco9)
-
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco9.odb FORCE
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco5.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig

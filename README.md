@@ -131,9 +131,9 @@ The gating plan is entered in the design review as G1 to G5.
   (862 rules, no marker), and so did the stricter antenna deck of sign-off's
   closing notes (`runs/dinard_corr-layout.rst`, release build). The kit's
   density rules are run at neither level (fill cells, no metal fill).
-- The clock tree builder left eleven of the top's registers on trunk nets. An
-  ECO round after the tree moves them onto leaf buffers of their own
-  (`flow/dinard_corr/eco_clock.tcl`); the tree stage itself is unchanged.
+- The clock tree builder leaves some of the top's registers on trunk nets
+  (eleven in the release build). The tree stage moves them onto leaf buffers
+  of their own (`flow/dinard_corr/cts.tcl`).
 - Placement repair builds 3,041 buffers at the top for Liberty's fanout limit
   of 8, the largest part of the growth from 16,368 cells at the floorplan to
   22,964 placed (`runs/dinard_corr-layout.rst`). It was not reduced.
