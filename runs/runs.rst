@@ -162,6 +162,16 @@ the tool's lines, the diagnosis and the fix.
      - 0 (router, KLayout main rules; the partition's extra rules too)
      - 425,651, 430,020
 
+   * - dinard_corr, flow 1.1 from the release ``pdn.odb`` (``top-flow-1.1.rst``)
+     - 33958a8 (release partition, flow 1.1 views)
+     - global routing and its repair (estimated parasitics)
+     - -0.15 ns
+     - -3.08 ns
+     - +0.02 ns
+     - 0
+     - not routed
+     - 416,472 at the clock tree
+
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
 rebuild from the synthesis of 397cea7 passed every check of ``signoff run

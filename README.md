@@ -131,18 +131,18 @@ The gating plan is entered in the design review as G1 to G5.
   (862 rules, no marker), and so did the stricter antenna deck of sign-off's
   closing notes (`runs/dinard_corr-layout.rst`, release build). The kit's
   density rules are run at neither level (fill cells, no metal fill).
-- The clock tree builder leaves some of the top's registers on trunk nets
-  (eleven in the release build). The tree stage moves them onto leaf buffers
-  of their own (`flow/dinard_corr/cts.tcl`).
 - Placement repair builds 3,041 buffers at the top for Liberty's fanout limit
   of 8, the largest part of the growth from 16,368 cells at the floorplan to
   22,964 placed (`runs/dinard_corr-layout.rst`). It was not reduced.
-- The partition views' clock-to-output arcs are characterized from an ideal
-  edge at the partition's clock pin, and the top's clock reaches that pin
-  with a 52 ps slew, which makes paths launched in a partition 20 to 30 ps
-  slower than sign-off reads them (measured on the closure build,
-  `runs/dinard_corr-layout.rst`, flat timing against sign-off). The views
-  were not changed.
+- Flow 1.1 moves two of the release build's ECO fixes into their stages: the
+  clock tree stage puts registers that the tree builder leaves on trunk nets
+  behind leaf buffers of their own, and the partition views hold every data
+  input to 0.5 ns and carry an edge at the clock pin, so that paths launched
+  in a partition read within 2 ps of the flat check for setup and 10.3 ps
+  for hold (25 and 22 ps with the release views). The top's sequence after
+  routing is five rounds again. Flow 1.1 has been run on release data
+  through global routing only, and the release build was made with the
+  nine-round flow (Top flow 1.1, "Stage runs on release data").
 - Mutants: the top's survivors (bit 4 of the early tap, which only a prompt
   the plan forbids would show, and two root-gate mutants that change power
   only) and the partition's are explained in `doc/verification.rst`. The
