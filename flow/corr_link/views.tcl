@@ -36,9 +36,10 @@ if {[file tail $database] ne "final.odb"} {
 }
 
 # CLOCK EDGE
-# The clock's source latency belongs to the top. Its edge at clk is the one
-# that the top's clock buffer gives, since an ideal edge read the partition's
-# insertion delay and clock-to-output arcs shorter than the flat netlist.
+# The clock's source latency belongs to the top. An ideal edge at clk read
+# the partition's insertion delay and clock-to-output arcs shorter than the
+# flat netlist does, so clk takes the edge that gives the root clock buffer
+# the flat netlist's slew.
 set_clock_latency -source 0 [all_clocks]
 set_input_transition [dict get $::env(VIEW_CLOCK_SLEW) $view] [get_ports clk]
 
