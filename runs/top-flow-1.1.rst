@@ -43,7 +43,18 @@ database unchanged when timing passes) and ``eco5`` (antenna, which saves it
 unchanged when no rule is broken). The finish stage reads ``eco5``.
 
 Because the views carry the input limit, sign-off's electrical check now
-holds the partition inputs to 0.5 ns too.
+holds the partition inputs to 0.5 ns too. Read with the flow 1.1 views, the
+release top breaks it on two inputs at the slow corner that ``eco7`` did
+not buffer:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   ------------------------------------------------------------
+   u_link2/in_i[3]                         0.50    0.60   -0.10 (VIOLATED)
+   u_link3/in_q[14]                        0.50    0.51   -0.01 (VIOLATED)
+
+The release database must therefore not be signed off with the new views.
 
 Clock edge in the views
 -----------------------
