@@ -49,7 +49,7 @@ def run(bench, case, period, scratch):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/cases")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/cases"))
     args = parser.parse_args()
     scratch = Path(args.scratch).resolve()
     scratch.mkdir(parents=True, exist_ok=True)

@@ -12,7 +12,7 @@ from verilated_bench import PROJECT, Unreadable, build_bench
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plusargs", nargs="*", default=[])
-    parser.add_argument("--scratch", default="/var/cache/dinard/checks/gates")
+    parser.add_argument("--scratch", default=str(PROJECT / "build/checks/gates"))
     args = parser.parse_args()
     scratch = Path(args.scratch).resolve()
     scratch.mkdir(parents=True, exist_ok=True)
