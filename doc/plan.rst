@@ -611,6 +611,14 @@ that every partition input keeps the RTL's wiring (``scan_in`` of
 sign-off's comparison of the partitions' pins in functional mode sees no
 inserted logic.
 
+Within a top segment the flops are ordered by the clock gate that drives
+them, so that a chain leaves each gated branch once, through a lockup latch
+on the launching branch, and not at every flop. In release 1.0 the chains
+were ordered by location alone and crossed between the register file's
+per-link gates at many flops, and 576 of the top's 1,132 hold buffers served
+scan shift. The latch goes in at every crossing between groups, because the
+branches' skew is not known when the chains are stitched after placement.
+
 Power intent
 ------------
 
@@ -686,7 +694,7 @@ handshake leaves at least three core cycles between the acknowledge of one
 access and the decode of the next, so the delay is never seen at the APB.
 
 Supply comes from the core ring on TopMetal2 through five taps per rail.
-On the 2,740 um die derived below they sit on the TopMetal2 straps nearest
+On the 2,650 um die derived below they sit on the TopMetal2 straps nearest
 these heights:
 
 .. list-table::
@@ -697,10 +705,10 @@ these heights:
      - height (um)
    * - west
      - 1/4, 1/2, 3/4
-     - 677, 1,353, 2,030
+     - 662, 1,325, 1,987
    * - east
      - 1/3, 2/3
-     - 902, 1,804
+     - 883, 1,767
 
 Floorplan
 ---------
@@ -725,6 +733,12 @@ from 344,629 um2 synthesized (a growth of 1.235). With 1.24 the core is
 1,028.64 x 1,031.94 um (the width rounded up to the site, the height to the
 row) and the die, with 10.08 um margins, 1,048.80 x 1,052.10 um. That is
 1.103 mm2, within the outline goal of 1.12 mm2.
+
+Release 1.1 shares the multipliers of the wipe-off and the rebuild, and
+synthesizes to 307,236 um2 of cells. With the same growth factor the core
+is 985.92 x 986.58 um and the die 1,006.08 x 1,006.74 um (1.013 mm2). Its
+first complete build placed 388,149 um2 of cells, a growth of 1.263, and
+ended at 54.9%.
 
 - The two SRAMs form a band along the south edge, the code memory outermost
   and the dump memory inboard. Both have their pins facing north, and a
@@ -791,11 +805,11 @@ need 156 rows and a die of 6.12 mm2.
      - sum
      - um
    * - width
-     - 36 + 1,048.8 + 29.8 + 1,048.8 + 36
-     - 2,199.4
+     - 36 + 1,006.1 + 29.8 + 1,006.1 + 36
+     - 2,113.9
    * - height
-     - 37.8 + 1,052.1 + 6.3 + 548.1 + 3.8 + 1,052.1 + 2.5 + 37.8
-     - 2,740.5
+     - 37.8 + 1,006.7 + 6.3 + 548.1 + 3.8 + 1,006.7 + 2.5 + 37.8
+     - 2,649.8
 
 The spine starts on the row grid at least one row above the lower
 partitions (6.3 um) and the upper partitions start one row above the spine
@@ -804,8 +818,9 @@ partition's edge the last rail shorted VDD to the partition's Metal1
 obstruction, and 2.5 um from the lower partitions the first rail got no via
 stacks, because the TopMetal1 straps keep their spacing from the partitions'
 obstruction. The core is rounded up to whole rows and the channel down to
-the site grid. The die is 6,027,346 um2 (the outline goal is 6,030,000
-um2), 1.25 times as high as it is wide. The sample, APB and test pins
+the site grid. The die is 5,601,386 um2 (the outline goal is 6,030,000
+um2; release 1.0, with its larger partitions, had 2,199.4 x 2,740.5 um and
+6,027,346 um2), 1.25 times as high as it is wide. The sample, APB and test pins
 are on the west edge at the spine and the residual on the east edge. Top
 signals use layers up to TopMetal1, and TopMetal2 carries power only.
 TopMetal2 straps run east to west from the feed taps. A wide TopMetal1 trunk
