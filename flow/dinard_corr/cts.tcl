@@ -27,6 +27,45 @@ foreach inst [macros_of $::env(DELAY_LINE)] {
   }
 }
 
+# LOCKUP LATCHES
+# Placement pulls a lockup latch inside a chain toward the first flop of the
+# next clock group, up to 750 um from the branch whose clock it takes, and
+# that clock wire gave a 0.25 ns edge. Each such latch and its tie go back
+# beside the flop that launches into it, found through any buffers on the
+# scan wire, so that the tree reaches the latch from that flop's leaf. The
+# chain-end latches take the port's clock and stay where they are.
+proc launching_flop {latch} {
+  set net [[$latch findITerm D] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no flop launches into [$latch getName]"
+}
+
+set ports [lmap name {clk apb_clk} {$block findNet $name}]
+set returned 0
+foreach latch [$block getInsts] {
+  if {[[$latch getMaster] getName] ne "sg13g2_dllrq_1" || ![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  if {[[$latch findITerm GATE_N] getNet] in $ports} {
+    continue
+  }
+  lassign [[launching_flop $latch] getLocation] x y
+  set tie [[[$latch findITerm RESET_B] getNet] getFirstOutput]
+  foreach inst [list $latch [$tie getInst]] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr returned
+}
+puts "Returned $returned lockup latches beside their launching flops."
+detailed_placement
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too. The partitions' clk
 # pins are macro sinks whose insertion delay comes from their views.
@@ -162,6 +201,85 @@ foreach registers [trunk_registers] {
   incr trunks
 }
 puts "Moved the registers of $trunks clock trunks to leaves of their own."
+
+# FAR SINKS
+# The tree builder's clustering can leave a register on a leaf whose buffer
+# stands far away: one register 620 um from its leaf saw a 0.24 ns clock
+# edge. A register more than 400 um from its leaf buffer moves to the
+# nearest leaf of the same tree that is under the fanout limit and at least
+# 100 um nearer. A buffer of its own would put it on a trunk.
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr sinks
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    dict lappend leaves [clock_root $net] [list $net [$driver getInst] $sinks]
+  }
+}
+
+set far_limit [expr {400 * [$block getDbUnitsPerMicron]}]
+set moved_far 0
+dict for {root entries} $leaves {
+  foreach entry $entries {
+    lassign $entry net buffer sinks
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(sdf|df|dll)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {[distance $buffer $x $y] <= $far_limit} {
+        continue
+      }
+      set best {}
+      set best_distance [expr {[distance $buffer $x $y] - 100 * [$block getDbUnitsPerMicron]}]
+      foreach other $entries {
+        lassign $other other_net other_buffer other_sinks
+        if {$other_sinks < 8 && [distance $other_buffer $x $y] < $best_distance} {
+          set best $other
+          set best_distance [distance $other_buffer $x $y]
+        }
+      }
+      if {$best eq {}} {
+        puts "[$inst getName]: [ord::dbu_to_microns [distance $buffer $x $y]] um from its leaf, no nearer leaf with room"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      puts "[$inst getName]: moved from [$net getName] to [[lindex $best 0] getName], [ord::dbu_to_microns $best_distance] um"
+      set entries [lmap other $entries {
+        expr {$other eq $best ? [list [lindex $other 0] [lindex $other 1] [expr {[lindex $other 2] + 1}]] : $other}
+      }]
+      incr moved_far
+    }
+  }
+}
+puts "Moved $moved_far far registers to nearer leaves."
 estimate_parasitics -placement
 detailed_placement
 
