@@ -88,7 +88,12 @@ report_stage_timing $reports/groute_timing.rpt
 # REPAIR AFTER GLOBAL ROUTE
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
+# Buffer removal is left out, and the passes are bounded. With both, the
+# repair removed and put back the same buffers in a 51-iteration cycle at
+# -0.40 and -0.55 ns for 700 iterations, and the incremental global route
+# after it stopped on an edge usage of 65,535 (GRT-0228). Extraction reads
+# about 0.6 ns better than this stage, and the ECO rounds repair the rest.
+repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -skip_buffer_removal -max_iterations 300 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
