@@ -17,17 +17,30 @@ The picture is the top level as streamed to GDS: four partitions in two rows
 around the spine, the upper row mirrored, and the four delay lines in chain
 order along the spine.
 
-**Status: both levels signed off.** The whole sign-off runs of the partition
-`corr_link` and of the top `dinard_corr` end `SIGNOFF PASS`, and so do their
-release runs (`signoff run --release`), on the release build described
-below, which one `make signoff` from a clean checkout of commit 7efbf78
-made whole. One item of the specification stays unmet and is listed in
-`signoff/pending`: the 2:1 outline (the die is 1.25 times as high as it is
-wide). The project's own checks (`make own-checks`) all pass on the same build.
+**Status: release 1.0 (commit 5acf1b9) is the signed-off release; release
+1.1 is in progress on main and is not signed off.** Release 1.0's whole
+sign-off runs of the partition `corr_link` and of the top `dinard_corr` end
+`SIGNOFF PASS`, and so do their release runs (`signoff run --release`), on
+the release build described below, which one `make signoff` from a clean
+checkout of commit 7efbf78 made whole; `git checkout 5acf1b9 && make
+signoff` builds it again. One item of the specification stays unmet there
+and is listed in `signoff/pending`: the 2:1 outline (the die is 1.25 times
+as high as it is wide). The project's own checks (`make own-checks`) all
+pass on the same build.
+
+Main holds release 1.1, which recovers area and power (section Release 1.1
+below): two multipliers instead of four in each of the partition's
+`carrier_nco` and `regenerator`, with the residual one cycle later per stage;
+new bench cases for a gap before a block's last sample; the top's scan order
+by clock-gate group; and flow changes at the top (registers on clock trunks
+and far sinks handled by the clock tree stage, partition views with the
+top's clock edge and a 0.5 ns input limit, five ECO rounds, partition-edge
+diodes only where the antenna check cannot judge a net). The figures and
+tables below are release 1.0's until a release 1.1 build replaces them.
 
 ## Targets
 
-Each figure names the run behind it; the runs and their records are in
+These are release 1.0's figures. Each figure names the run behind it; the runs and their records are in
 `runs/` (`runs/runs.rst`). "Partition run" is the whole sign-off run of
 `corr_link` and "top run" the whole sign-off run of `dinard_corr`, both on
 the release build (RTL of commit 33958a8 with the flow of commit c699e20,
@@ -79,6 +92,29 @@ checkout of commit 7efbf78, on an empty build folder, made both levels
 again in 4 h 7 min. Every stage report of both levels, both final DEFs,
 every sign-off figure and every own check came out as in the first build,
 and both whole runs and both release runs ended `SIGNOFF PASS`.
+
+## Release 1.1
+
+Release 1.1 keeps every port and register of release 1.0 and the released
+bench and cases byte for byte; the residual's fixed delay grows by one cycle
+per stage (`doc/interface.rst`, residual delay). Its targets:
+
+| target | release 1.0 | release 1.1 goal |
+|---|---|---|
+| partition placed cells | 28,654 | at most 25,000 |
+| top placed cells | 22,964 | at most 21,964 |
+| workload power | 147.2 mW | below 147.2 mW |
+| idle standard-cell power | 12.8% | at most 15% |
+| top setup / hold | +0.056 / +0.006 ns | at least as in release 1.0 |
+| partition setup / hold | +0.169 / +0.036 ns | at least +0.100 / +0.030 ns |
+
+Done on main: the specification's new schedules and timing tables
+(`doc/plan.rst`), the design review's R14 and R15, the partition RTL with
+the bench passing bit-exact, the gap cases of each slot phase with a fault
+that ties the schedule to the slot counter, trial synthesis (26,331 to
+22,533 synthesized cells, `runs/trial-synthesis.rst`), the top's netlist
+record (`runs/top-netlist-1.1.rst`) and flow (`runs/top-flow-1.1.rst`).
+No release 1.1 build has been signed off yet.
 
 ## RTL freeze
 
