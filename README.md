@@ -114,7 +114,14 @@ the bench passing bit-exact, the gap cases of each slot phase with a fault
 that ties the schedule to the slot counter, trial synthesis (26,331 to
 22,533 synthesized cells, `runs/trial-synthesis.rst`), the top's netlist
 record (`runs/top-netlist-1.1.rst`) and flow (`runs/top-flow-1.1.rst`).
-No release 1.1 build has been signed off yet.
+No release 1.1 build has been signed off yet. The first build, one `make
+signoff` from a clean checkout of commit c431840, signed off the partition
+in its whole run (24,977 placed cells, setup +0.143 ns, hold +0.045 ns) and
+failed at the top: one register-file path 16 ps short, 11 clock pins of the
+register file over 150 ps (234 ps), and feed taps still at release 1.0's
+die, since corrected. Its top has 22,575 placed cells and 148.55 mW in the
+workload, so the top cell goal and the power goal are missed on that build
+(`runs/release-1.1-attempt.rst`).
 
 ## RTL freeze
 
