@@ -242,12 +242,10 @@ the same figures, and so did the release runs (30 and 31). ``make
 own-checks`` passed with the same figures, and ``make handoff`` and ``make
 own-checks-negative`` ran on the same data. ``signoff.csv`` is the one that
 this run's ``--record`` wrote, unchanged from the build above.
-   * - release 1.1 first build, both levels (``release-1.1-attempt.rst``)
-     - c431840
-     - GDS, whole sign-off runs
-     - partition +0.143 ns; top -0.016 ns
-     - top -0.016 ns
-     - partition +0.045 ns; top +0.044 ns
-     - 0
-     - 0 at both levels; top failed slack, clocks and IR (feed taps)
-     - partition 388,142; top 424,673
+
+Release 1.1 first build (``release-1.1-attempt.rst``), commit c431840, one
+``make signoff`` from a clean checkout: GDS at both levels, whole sign-off
+runs; partition setup +0.143 ns, hold +0.045 ns, area 388,142 um2, signed
+off; top setup -0.016 ns (TNS -0.016 ns), hold +0.044 ns, area 424,673 um2,
+no overflow, no router violations, not signed off (slack, clocks, and IR on
+feed taps since corrected).
