@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/../scripts/corner_rc.tcl
+source [file dirname [info script]]/../scripts/top_scan.tcl
 
 read_stage place
 read_constraints
@@ -33,7 +34,9 @@ foreach inst [macros_of $::env(DELAY_LINE)] {
 # that clock wire gave a 0.25 ns edge. Each such latch and its tie go back
 # beside the flop that launches into it, found through any buffers on the
 # scan wire, so that the tree reaches the latch from that flop's leaf. The
-# chain-end latches take the port's clock and stay where they are.
+# chain-end latches take the port's clock and stay where they are. A latch's
+# own tie cell goes with it; a latch that shares a tie cell takes one within
+# TIE_REACH of its new place that has room, or a new one of its own.
 proc launching_flop {latch} {
   set net [[$latch findITerm D] getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
@@ -56,10 +59,27 @@ foreach latch [$block getInsts] {
     continue
   }
   lassign [[launching_flop $latch] getLocation] x y
-  set tie [[[$latch findITerm RESET_B] getNet] getFirstOutput]
-  foreach inst [list $latch [$tie getInst]] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set reset [$latch findITerm RESET_B]
+  set release [$reset getNet]
+  set tie [[$release getFirstOutput] getInst]
+  if {[string match scan_lockup_tie_* [$tie getName]] && [llength [$release getITerms]] == 2} {
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  } else {
+    lassign $::env(TIEHI_CELL_AND_PORT) cell port
+    $reset disconnect
+    set near [tie_net_near $cell $port $x $y $::env(TIE_REACH) 8]
+    if {$near eq ""} {
+      set name [string range [$latch getName] [string length scan_lockup_] end]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "scan_lockup_tie_$name"]
+      set near [odb::dbNet_create $block "scan_lockup_release_$name"]
+      [$tie findITerm $port] connect $near
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+    }
+    $reset connect $near
   }
   incr returned
 }
@@ -205,9 +225,15 @@ puts "Moved the registers of $trunks clock trunks to leaves of their own."
 # FAR SINKS
 # The tree builder's clustering can leave a register on a leaf whose buffer
 # stands far away: one register 620 um from its leaf saw a 0.24 ns clock
-# edge. A register more than 400 um from its leaf buffer moves to the
-# nearest leaf of the same tree that is under the fanout limit and at least
-# 100 um nearer. A buffer of its own would put it on a trunk.
+# edge, and in the first release 1.1 build a register-file leaf with flops
+# 410 and 458 um away reached 234 ps at sign-off (typical corner) where the
+# stage's estimate read 121 ps at the slow one. Registers more than 250 um
+# from their leaf buffer are grouped by place (up to 8 within 120 um of the
+# group's first), and each group gets a leaf buffer of its own beside it,
+# of the leaf buffer's master and driven from the same net, so that it
+# stands at the leaf's level of the tree. A buffer on the leaf net itself
+# would put the leaf's other registers on a trunk. Where the net above the
+# leaf already has 8 sinks, the register goes on to the move below.
 proc clock_root {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]
@@ -220,6 +246,105 @@ proc distance {inst x y} {
   expr {abs($inst_x - $x) + abs($inst_y - $y)}
 }
 
+proc far_groups {registers limit} {
+  set registers [lsort -integer -index 1 $registers]
+  set groups {}
+  while {[llength $registers]} {
+    lassign [lindex $registers 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $registers {
+      lassign $entry iterm x y
+      if {[llength $group] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set registers $rest
+  }
+  return $groups
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set far_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set far {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_* [$inst getName]]} {
+      set leaf 0
+      break
+    }
+    if {[regexp {^sg13g2_(sdf|df|dll)} [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {[distance $buffer $x $y] > 250 * $dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  if {$leaf && [llength $far]} {
+    lappend far_leaves [list $net $buffer $far]
+  }
+}
+
+set far_buffers 0
+foreach entry $far_leaves {
+  lassign $entry net buffer far
+  set parent [[$buffer findITerm A] getNet]
+  foreach group [far_groups $far [expr {120 * $dbu}]] {
+    set sinks 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8} {
+      puts "[$net getName]: [llength $group] far registers stay, [$parent getName] has $sinks sinks"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set name far_leaf_$far_buffers
+    set new [odb::dbInst_create $block [$buffer getMaster] ${name}_buffer]
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    [$new findITerm A] connect $parent
+    [$new findITerm X] connect $leaf_net
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts "[[$iterm getInst] getName]: moved from [$net getName] to $name"
+    }
+    incr far_buffers
+  }
+}
+puts "Gave $far_buffers groups of far registers leaf buffers of their own."
+estimate_parasitics -placement
+detailed_placement
+
+# A register still more than 400 um from its leaf buffer moves to the
+# nearest leaf of the same tree that is under the fanout limit and at least
+# 100 um nearer.
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -338,8 +463,11 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $reports/cts_latency.rpt
 
 # Nets between the partitions and the west pins run up to 1,900 um, and
-# repair_timing left such nets with a single driver.
-repair_design -max_wire_length 600
+# repair_timing left such nets with a single driver. The resizer puts the
+# length beyond which a repeater shortens a wire's delay at 1,388 um here
+# (RSZ-0065), and a bound of 600 um buffered 497 nets (537 buffers) in the
+# first release 1.1 build; at 1,000 um the longest nets still get one.
+repair_design -max_wire_length 1000
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 
 # Setup repair can string rebuffer cells one after another on a side path
@@ -366,7 +494,7 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -15,7 +15,7 @@ set before [start_eco_round]
 repair_design -slew_margin 20 -cap_margin 20
 puts "Buffered [buffer_slow_macro_inputs 0.45 sg13g2_buf_4] delay-line inputs."
 puts "Repaired [repair_capacitance_violators {slow typ fast} 0.2 sg13g2_buf_4] drivers over their capacitance limit."
-repair_timing -setup_margin 0.1 -hold_margin 0.03 -repair_tns 100 -verbose
+repair_timing -setup_margin 0.1 -hold_margin 0.02 -repair_tns 100 -verbose
 
 # What repair_timing left on failing paths behind gates with slow edges gets
 # a buffer beside the gate. The driver's extracted wire stays on it until the

@@ -3,7 +3,10 @@ source [file dirname [info script]]/../scripts/eco_repairs.tcl
 
 # TIMING ROUND
 # Runs after the design-rule round, on that round's extracted wires. Where
-# setup and hold already pass, the database is saved unchanged. Otherwise
+# setup is at least 0.02 ns and hold at least 0.005 ns, the database is
+# saved unchanged. In the first release 1.1 build one register-file path
+# ended 16 ps short at sign-off after this round; the margin keeps the
+# rounds' own extraction from passing such a path. Otherwise
 # the delay lines whose read paths miss setup get an early clock, design
 # rules and then timing are repaired, and the changed nets are routed
 # again. The finish stage extracts the result and reports its timing.
@@ -12,7 +15,7 @@ set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "Extracted timing of %s: setup %.4f ns, hold %.4f ns" $::env(ECO_FROM) $setup $hold]
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0.02 && $hold >= 0.005} {
   global_route -end_incremental
   puts "Timing passes, so the database is saved unchanged."
   set reports $::env(BUILD_DIR)/reports

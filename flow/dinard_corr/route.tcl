@@ -14,10 +14,44 @@ set reports $::env(BUILD_DIR)/reports
 # The checker treats a partition output's diffusion as joined at every
 # layer, but it joins only on the pin's own layer. Where the pin is on
 # Metal4, the top's Metal2 and Metal3 wire to a gate is made before that
-# join, so a diode is placed beside each gate that such a pin drives. Each
-# partition input also gets one, because the checker leaves out the
-# partition's own wire behind the pin. A Metal2 output needs none: its
-# diffusion joins before any top wire that reaches the gate.
+# join, so a diode is placed beside each gate that such a pin drives. A
+# Metal2 output needs none: its diffusion joins before any top wire that
+# reaches the gate.
+#
+# The checker leaves out the partition's own wire behind an input pin. The
+# abstract gives that wire's metal area by layer, and its sum over the
+# layers against the pin's gate area is the partition's share of the
+# cumulative ratio (limit 200). Repair with its 10% margin holds the top's
+# share to 180, so an input whose own share is at most 20 stays within 200
+# without a diode, and every other input gets one.
+set own_ratio_limit 20
+proc partition_input_ratios {lef} {
+  set ratios {}
+  set file [open $lef]
+  set pin ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin $name
+      set metal 0.0
+      set gate 0.0
+    } elseif {$pin ne "" && [regexp {ANTENNAPARTIALMETALAREA ([0-9.]+)} $line -> area]} {
+      set metal [expr {$metal + $area}]
+    } elseif {$pin ne "" && [regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+      set gate [expr {max($gate, $area)}]
+    } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
+      if {$gate > 0} {
+        dict set ratios $pin [expr {$metal / $gate}]
+      }
+      set pin ""
+    }
+  }
+  close $file
+  return $ratios
+}
+
+set lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */corr_link.lef]
+set input_ratios [partition_input_ratios $lef]
+set inputs_without_diode 0
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -41,6 +75,14 @@ foreach partition [macros_of corr_link] {
       continue
     }
     if {[$iterm isInputSignal]} {
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $input_ratios $pin]} {
+        error "the abstract gives no antenna values for input $pin"
+      }
+      if {[dict get $input_ratios $pin] <= $own_ratio_limit} {
+        incr inputs_without_diode
+        continue
+      }
       set box [$iterm getBBox]
       add_diode $net [$box xMin] [$box yMin]
       continue
@@ -57,7 +99,7 @@ foreach partition [macros_of corr_link] {
     }
   }
 }
-puts "Placed $diodes diodes at the partitions' edges."
+puts "Placed $diodes diodes at the partitions' edges; $inputs_without_diode partition inputs need none."
 global_connect
 detailed_placement
 check_placement -verbose
@@ -93,7 +135,7 @@ repair_design
 # -0.40 and -0.55 ns for 700 iterations, and the incremental global route
 # after it stopped on an edge usage of 65,535 (GRT-0228). Extraction reads
 # about 0.6 ns better than this stage, and the ECO rounds repair the rest.
-repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -skip_buffer_removal -max_iterations 300 -verbose
+repair_timing -setup_margin 0.0 -hold_margin 0.02 -repair_tns 100 -skip_buffer_removal -max_iterations 300 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

@@ -82,24 +82,59 @@ proc group_order {flops strip} {
   return $groups
 }
 
+# The net of the nearest tie cell of the given kind within reach (um, along
+# both axes) of a point in database units, which serves fewer than fanout
+# loads, or an empty string.
+proc tie_net_near {cell port x y reach fanout} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set best ""
+  set best_distance [expr {2 * $reach + 1}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} {
+      continue
+    }
+    lassign [$inst getLocation] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] - 1 >= $fanout} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+  }
+  return $best
+}
+
 # A lockup latch after tail, open while the clock is low, from data to out.
-# Its clock is the named net.
-proc lockup_latch {tail data out clock name} {
+# Its clock is the named net. Its RESET_B is held high by a tie cell of its
+# own, or with share set, by a tie cell within TIE_REACH that serves fewer
+# than 8 loads, where there is one.
+proc lockup_latch {tail data out clock name {share 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$name"]
-  set tie [odb::dbInst_create $block [$db findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]] \
-    "scan_lockup_tie_$name"]
-  set release [odb::dbNet_create $block "scan_lockup_release_$name"]
-  [$tie findITerm [lindex $::env(TIEHI_CELL_AND_PORT) 1]] connect $release
-  [$latch findITerm RESET_B] connect $release
   [$latch findITerm D] connect $data
   [$latch findITerm GATE_N] connect $clock
   [$latch findITerm Q] connect $out
   set box [$tail getBBox]
   place_at $latch [$box xMax] [$box yMin]
-  place_at $tie [$box xMax] [$box yMin]
+  lassign $::env(TIEHI_CELL_AND_PORT) cell port
+  set release [expr {$share ? [tie_net_near $cell $port [$box xMax] [$box yMin] $::env(TIE_REACH) 8] : ""}]
+  if {$release eq ""} {
+    set tie [odb::dbInst_create $block [$db findMaster $cell] "scan_lockup_tie_$name"]
+    set release [odb::dbNet_create $block "scan_lockup_release_$name"]
+    [$tie findITerm $port] connect $release
+    place_at $tie [$box xMax] [$box yMin]
+  } else {
+    incr ::shared_lockup_ties
+  }
+  [$latch findITerm RESET_B] connect $release
 }
+set ::shared_lockup_ties 0
 
 # Threads the flops from first_net on, group by group, to last_net. Where
 # the chain passes from one clock group to the next, a lockup latch on the
@@ -118,7 +153,7 @@ proc stitch_segment {flops first_net last_net name} {
   foreach group $groups {
     if {$crossing} {
       set net [odb::dbNet_create $block "scan_cross_${name}_$crossing"]
-      lockup_latch $tail $previous $net [[$tail findITerm CLK] getNet] ${name}_$crossing
+      lockup_latch $tail $previous $net [[$tail findITerm CLK] getNet] ${name}_$crossing 1
       set previous $net
     }
     foreach inst $group {
@@ -216,5 +251,6 @@ proc stitch_top_segments {report_file} {
     place_beside_port [$block findInst scan_lockup_tie_core_$chain] [$block findBTerm "scan_out\[$chain\]"]
     puts $report "chain $chain: [llength $band] clk flops in $groups clock groups, u_link3/scan_out\[$chain\] to scan_out\[$chain\] ($removed placement buffers removed)"
   }
+  puts $report "lockup latches inside chains on a tie cell they share: $::shared_lockup_ties"
   close $report
 }
