@@ -187,6 +187,21 @@ order, the fanout fixes, the ECO rounds or idle power.
        order (loop read, loop write, register file).
      - bench ``loop`` and ``access``, clock-gate check (the gate opens
        exactly on the edge that starts an access)
+   * - G6
+     - A select register of the shared multipliers that is not at the
+       second product's operands in a cycle in which that product loads,
+       or not at the first product's in a cycle in which the first loads.
+       The select now changes on the sample load and the replay carrier
+       step instead of following the product enables.
+     - high
+     - Each select is set by the enable that precedes the second product
+       and cleared on the edge that brings the next first product's operands
+       (the input register's load, the replay carrier step), so it equals
+       the old select in every loading cycle.
+     - every bench case (residuals and regenerated samples checked against
+       the model), ``gap_phases`` (a gap in each phase of the slot
+       counter), the sign-off fault that ties the schedule to the slot
+       counter
    * - R14
      - Pairing the shared multipliers' products by the operand that is
        ready first gives (I cos, Q cos) and then (Q sin, I sin), because the

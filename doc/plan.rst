@@ -105,7 +105,10 @@ takes a sample (the tap enable ``take``) they form ``I * COS[k]`` and
 they form ``Q * COS[k]`` and ``I * SIN[k]``, the two of ``wQ``. ``wI`` is
 therefore registered one edge before ``wQ``. The product registers load only
 on these two enables, so they hold still between samples and while the link
-is stopped. The free-running slot counter plays no part in this schedule,
+is stopped. The operand select is a register: it turns to the operands of
+``wQ`` after ``take`` and back on the edge at which the input register loads
+the next sample, so that the multipliers' inputs change twice per sample and
+not three times. It equals ``take_1`` whenever a product register loads. The free-running slot counter plays no part in this schedule,
 because after a gap a sample can arrive in any phase of it.
 
 Code NCO
@@ -208,7 +211,11 @@ index k:
 Two 20 x 8 multipliers form the rebuild products, paired by amplitude half.
 ``AI`` is registered one edge before ``AQ`` (see Cancellation timing), so the
 products of ``AI`` (``AI * COS[k]``, ``AI * SIN[k]``) are formed first and those
-of ``AQ`` in the next cycle, both counted from the release timer. The replay
+of ``AQ`` in the next cycle, both counted from the release timer. The
+operand select is a register: it turns to ``AQ`` for its product and back on
+the replay carrier step, so that ``AQ`` stays on the multipliers until the
+next product of ``AI``, whose table word changes in the same cycle. The
+multipliers' inputs then change twice per sample and not three times. The replay
 table word of sample q is loaded once, on the replay carrier step, and held in
 its register until the second product. Without that hold, the next block's
 replay load, which at the full rate lands between the two products of block
@@ -871,3 +878,16 @@ partition one edge later, so the top's delay-line read moves one edge later
 too and the residual's fixed delay grows by one cycle per stage. The change is
 entered in the design review as R14 and R15, and the cell counts before and
 after are in the trial synthesis record.
+
+A fourth change followed from the first complete release 1.1 build, whose
+workload power was 148.55 mW against the release goal of less than
+147.2 mW, with each partition at 32.56 mW. Between products the shared
+multipliers' operand selects fell back to the first product's operands, so
+each multiplier's inputs changed three times per sample where two would
+do. Each select is now a register that holds the second product's operands
+until the next first product (see Carrier NCO and wipe-off, and
+Regenerator); it equals the old select in every cycle in which a product
+register loads, and every bench case passes unchanged. On the partition
+built from this RTL (sign-off's power check, workload activity, typical
+corner) the partition draws 32.13 mW against 32.56 mW, the wipe-off
+2.06 to 1.92 mW. The change is entered in the design review as G6.

@@ -5,6 +5,7 @@ module carrier_nco (
   input             hold,
   input             step,
   input      [31:0] rate,
+  input             sample_load,
   input             sample_taken,
   input             product_taken,
   input             sum_taken,
@@ -145,13 +146,28 @@ module carrier_nco (
 
   // MIXER PRODUCTS
   // Two multipliers, each used twice per sample: the products of w_i in the
-  // sample's first cycle and those of w_q in the next.
+  // sample's first cycle and those of w_q in the next. The operand select is
+  // a register that turns to w_q's operands after a taken sample and back on
+  // the edge at which the input register loads the next one, so that the
+  // multipliers' inputs change twice per sample and not three times. It
+  // equals product_taken whenever a product register loads.
+  reg select_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      select_q <= 1'b0;
+    else if (sample_taken)
+      select_q <= 1'b1;
+    else if (sample_load)
+      select_q <= 1'b0;
+  end
+
   wire signed [15:0] sample_i = in_i;
   wire signed [15:0] sample_q = in_q;
   wire signed [7:0]  cosine = cos_value;
   wire signed [7:0]  sinus = sin_value;
-  wire signed [15:0] cos_operand = product_taken ? sample_q : sample_i;
-  wire signed [15:0] sin_operand = product_taken ? sample_i : sample_q;
+  wire signed [15:0] cos_operand = select_q ? sample_q : sample_i;
+  wire signed [15:0] sin_operand = select_q ? sample_i : sample_q;
   wire signed [23:0] next_cos = cos_operand * cosine;
   wire signed [23:0] next_sin = sin_operand * sinus;
   reg  [23:0] product_cos;

@@ -176,6 +176,7 @@ module corr_link #(
     .hold(~running),
     .step(take_1),
     .rate(car_rate),
+    .sample_load(in_valid),
     .sample_taken(take),
     .product_taken(take_1),
     .sum_taken(take_2),

@@ -287,10 +287,25 @@ module regenerator #(
   // REBUILD
   // The chip is already in the table values, so vI = AI cos - AQ sin and
   // vQ = AQ cos + AI sin. Two multipliers take the products of AI in one
-  // cycle and those of AQ in the next.
+  // cycle and those of AQ in the next. The operand select is a register set
+  // with product_second and cleared on the table step, the cycle before the
+  // next product of AI, whose table word changes with it. The multipliers'
+  // inputs then change twice per sample and not three times, and the select
+  // equals product_second whenever a product register loads.
+  reg select_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      select_q <= 1'b0;
+    else if (product_step && keep)
+      select_q <= 1'b1;
+    else if (table_step)
+      select_q <= 1'b0;
+  end
+
   wire signed [19:0] amplitude_i = amplitudes[19:0];
   wire signed [19:0] amplitude_q = amplitudes[39:20];
-  wire signed [19:0] operand = product_second ? amplitude_q : amplitude_i;
+  wire signed [19:0] operand = select_q ? amplitude_q : amplitude_i;
   wire signed [7:0]  cosine = replay_cos;
   wire signed [7:0]  sinus = replay_sin;
   wire signed [27:0] next_cos = operand * cosine;
