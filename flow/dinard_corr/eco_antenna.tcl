@@ -7,7 +7,11 @@ source [file dirname [info script]]/../scripts/eco_repairs.tcl
 # violation (Metal2 ratio 234 against 200) through four diodes. A gate pin
 # that still breaks a rule gets a sg13g2_buf_8 beside its cell: the long
 # wire then ends on the buffer's input, whose gate is 3.2 times larger, and
-# the pin on a short one. Where no net breaks a rule, the database is saved
+# the pin on a short one. Drivers that the timing round's routing left over
+# their capacitance limit are repaired here too (in the second release 1.1
+# build sign-off found a register-file gate at 321 fF against 300 fF and a
+# delay-line output at 65.4 fF against 64 fF after that round). Where no
+# net breaks a rule and no driver its limit, the database is saved
 # unchanged. The finish stage reads the timing after the route.
 proc antenna_violators {report} {
   set found {}
@@ -33,7 +37,9 @@ set before [start_eco_round]
 set reports $::env(BUILD_DIR)/reports
 check_antennas -report_file $reports/$::env(ECO_TO)_antenna_before.rpt
 set pins [antenna_violators $reports/$::env(ECO_TO)_antenna_before.rpt]
-if {![llength $pins]} {
+set repaired [repair_capacitance_violators {slow typ fast} 0.2 sg13g2_buf_4]
+puts "Repaired $repaired drivers over their capacitance limit."
+if {![llength $pins] && $repaired == 0} {
   global_route -end_incremental
   puts "No net breaks an antenna rule, so the database is saved unchanged."
   foreach report {summary.txt drc.rpt} {
