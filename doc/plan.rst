@@ -891,3 +891,12 @@ register loads, and every bench case passes unchanged. On the partition
 built from this RTL (sign-off's power check, workload activity, typical
 corner) the partition draws 32.13 mW against 32.56 mW, the wipe-off
 2.06 to 1.92 mW. The change is entered in the design review as G6.
+
+A fifth change followed from the gate simulation of that partition's
+netlist. From one seed of random register values every run stopped at
+19 ns on the stage assertion that a regenerated valid meets a delayed
+valid: the core reset's synchronizer had started low for an edge and risen
+again, which armed the assertion, and the partition's logic, which follows
+its reset two edges later, still showed a random valid. The stages'
+assertions now arm once the reset has been held for four edges. Assertions
+do not synthesize, so the netlists keep their logic.

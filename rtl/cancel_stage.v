@@ -355,11 +355,20 @@ module cancel_stage (
   end
 
   // Registers start at random values in gate simulation, so the checks wait
-  // until the reset has been seen.
-  reg checking = 1'b0;
+  // until the reset has been held for four edges. The core reset comes
+  // through a synchronizer that may start low for an edge and rise again,
+  // and a partition's logic follows its reset two edges later, so arming on
+  // the first low edge let a random regenerated valid through before the
+  // reset had reached it.
+  reg       checking = 1'b0;
+  reg [2:0] reset_edges = 3'd0;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      reset_edges <= 3'd0;
+    else if (reset_edges != 3'd4)
+      reset_edges <= reset_edges + 3'd1;
+    if (reset_edges == 3'd4)
       checking <= 1'b1;
     if (checking && !restart && delayed_valid && delayed_first) begin
       assert (since_last <= 4'd9);
