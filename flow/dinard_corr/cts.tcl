@@ -299,10 +299,33 @@ foreach net [$block getNets] {
 }
 
 set far_buffers 0
+set moved_leaves 0
 foreach entry $far_leaves {
   lassign $entry net buffer far
   set parent [[$buffer findITerm A] getNet]
-  foreach group [far_groups $far [expr {120 * $dbu}]] {
+  set groups [far_groups $far [expr {120 * $dbu}]]
+  # Where one group holds every sink of the leaf, the leaf buffer itself
+  # moves beside it: a new buffer would leave the leaf with no sinks.
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {[llength $groups] == 1 && [llength [lindex $groups 0]] == $sinks} {
+    set x 0
+    set y 0
+    foreach item [lindex $groups 0] {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    $buffer setPlacementStatus PLACED
+    puts "[$buffer getName]: moved beside its $sinks far registers"
+    incr moved_leaves
+    continue
+  }
+  foreach group $groups {
     set sinks 0
     foreach iterm [$parent getITerms] {
       if {[$iterm isInputSignal]} {
@@ -338,7 +361,7 @@ foreach entry $far_leaves {
     incr far_buffers
   }
 }
-puts "Gave $far_buffers groups of far registers leaf buffers of their own."
+puts "Gave $far_buffers groups of far registers leaf buffers of their own, and moved $moved_leaves leaf buffers beside theirs."
 estimate_parasitics -placement
 detailed_placement
 
@@ -408,8 +431,28 @@ puts "Moved $moved_far far registers to nearer leaves."
 estimate_parasitics -placement
 detailed_placement
 
-# A leaf takes a delay line if it drives only flops that were on the ungated
-# clk and keeps within the fanout limit with the delay line's two pins.
+# No clock buffer may be left without sinks: such a leaf carries whatever
+# clock its tree had, and in the second release 1.1 build two delay lines
+# were hung on emptied leaves of the register file's gated clocks.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    error "clock net [$net getName] drives no sinks"
+  }
+}
+
+# A leaf takes a delay line if it drives at least one flop, only flops that
+# were on the ungated clk, and keeps within the fanout limit with the delay
+# line's two pins.
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -421,7 +464,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} continue
     $iterm getInst
   }]
-  set usable [expr {[llength $sinks] <= 6}]
+  set usable [expr {[llength $sinks] >= 1 && [llength $sinks] <= 6}]
   foreach sink $sinks {
     if {![dict exists $ungated [$sink getName]] || [$sink findITerm Q] eq "NULL"
         || [$sink findITerm CLK] eq "NULL"} {
