@@ -304,26 +304,28 @@ foreach entry $far_leaves {
   lassign $entry net buffer far
   set parent [[$buffer findITerm A] getNet]
   set groups [far_groups $far [expr {120 * $dbu}]]
-  # Where one group holds every sink of the leaf, the leaf buffer itself
-  # moves beside it: a new buffer would leave the leaf with no sinks.
+  # Where the groups hold every sink of the leaf, the leaf buffer itself
+  # moves beside the first group and keeps it: new buffers for all of them
+  # would leave the leaf with no sinks.
   set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr sinks
     }
   }
-  if {[llength $groups] == 1 && [llength [lindex $groups 0]] == $sinks} {
+  if {[llength $far] == $sinks} {
+    set first [lindex $groups 0]
+    set groups [lrange $groups 1 end]
     set x 0
     set y 0
-    foreach item [lindex $groups 0] {
+    foreach item $first {
       incr x [lindex $item 1]
       incr y [lindex $item 2]
     }
-    $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    $buffer setLocation [expr {$x / [llength $first]}] [expr {$y / [llength $first]}]
     $buffer setPlacementStatus PLACED
-    puts "[$buffer getName]: moved beside its $sinks far registers"
+    puts "[$buffer getName]: moved beside [llength $first] of its $sinks far registers"
     incr moved_leaves
-    continue
   }
   foreach group $groups {
     set sinks 0
