@@ -2,8 +2,8 @@ source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/../scripts/eco_repairs.tcl
 
 # TIMING ROUND
-# Runs after the design-rule round, on that round's extracted wires, and is
-# the last round that repairs timing. The delay lines whose read paths miss
+# Runs after the design-rule round (eco4) and again after the antenna round
+# (eco6), each time on the previous round's extracted wires. The delay lines whose read paths miss
 # setup get an early clock, design rules and then timing are repaired with
 # a margin, port inputs get hold delay where their margin is thin, drivers
 # still over their capacitance limit are repaired, and the changed nets are

@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco5.odb
+top-eco: $(TOP_DIR)/eco6.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -127,7 +127,18 @@ $(TOP_DIR)/eco5.odb: $(TOP_DIR)/eco5.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco4,extract5)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_antenna.tcl,$(TOP_DIR),ECO_FROM=eco4 ECO_TO=eco5,eco5)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco5.odb FORCE
+# A second timing round follows the antenna round, on its extracted wires.
+# In the release 1.1 build a delay-line read path that the first timing
+# round had clocked early read -0.119 ns once routed, and nothing after
+# that round repaired timing.
+$(TOP_DIR)/eco6.sig: $(TOP_DIR)/eco5.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_timing.tcl $<)
+
+$(TOP_DIR)/eco6.odb: $(TOP_DIR)/eco6.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco5,extract6)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco5 ECO_TO=eco6,eco6)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco6.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig
