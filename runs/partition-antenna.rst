@@ -104,3 +104,32 @@ What was not run
   settled.
 - The hand-off read-back was not run on the new abstract. Apart from the
   antenna lines, the abstract is identical to the release one.
+
+Release 1.1 rule
+----------------
+
+The proof above left the nets into the partitions to the decks, and commit
+65eee58 put diodes back where ``check_antennas`` cannot judge a net: beside
+each top gate that a Metal4 partition output drives (its diffusion joins
+only at Metal4), and beside every partition input (the check leaves out the
+partition's own wire behind the pin). The first release 1.1 build placed 588
+of them.
+
+For an input, the abstract gives that wire's metal area by layer and the
+gate area behind the pin. The metal layers' rule is cumulative (ratio 200
+in the kit's LEF), so the partition's share of a net's ratio is the sum of
+its metal areas over the gate area. Route repair at its 10% margin holds the
+top's share to 180. In release 1.1 (``flow/dinard_corr/route.tcl``) an input
+whose own share is at most 20 therefore gets no diode, since the net stays
+within 200; every other input, and every gate behind a Metal4 output, still
+gets one. On the release 1.1 partition 69 of the 87 inputs have a share of
+20 or less (the largest 441, at ``scan_in[1]``), so 276 of the 348 partition
+inputs at the top need no diode. The route stage of the release 1.1 build
+placed 375 diodes at the partitions' edges.
+
+Not run on release 1.1: the stricter antenna deck of sign-off's closing
+notes on the merged GDS. Sign-off's antenna check (the kit's rules) passes,
+and the top's ``check_antennas`` after the last round reports no net over
+the ratio; a net whose top share ends between 180 and 200 after the later
+rounds' repair (margin 0) can reach 220 with the partition's share, the
+level that those notes let stand.
