@@ -17,8 +17,25 @@ puts [format "Extracted timing of %s: setup %.4f ns, hold %.4f ns" $::env(ECO_FR
 # The tree clocks the delay lines about 0.4 ns after the BIST and stage
 # registers that capture their data, and the read takes 5.45 ns of the
 # 7.52 ns period. Their inputs have several nanoseconds to spare.
+# A delay line that an earlier round already clocks early has its clock
+# buffer moved one level further up the tree.
 foreach inst [macros] {
-  if {[worst_output_slack $inst A_DOUT*] < 0} {
+  if {[worst_output_slack $inst A_DOUT*] >= 0} {
+    continue
+  }
+  set early [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+  if {$early ne "NULL" && [string match *_clock_buffer [[$early getInst] getName]]} {
+    set input [[$early getInst] findITerm A]
+    set above [[$input getNet] getFirstOutput]
+    if {$above eq "NULL" || [[$above getInst] findITerm A] eq "NULL"} {
+      puts "[$inst getName]: no clock buffer above [[$input getNet] getName]"
+      continue
+    }
+    set net [[[$above getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $net
+    puts "[$inst getName]: early clock buffer moved up to [$net getName]"
+  } else {
     early_macro_clock $inst {A_CLK A_BIST_CLK} 2 sg13g2_buf_16
   }
 }
