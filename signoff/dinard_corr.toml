@@ -11,8 +11,8 @@ gds = "build/dinard_corr/final/final.gds"
 # to reports/power_sources.toml.
 
 [power]
-sources.VDD = [["TopMetal2", 1.00, 682.80], ["TopMetal2", 1.00, 1342.80], ["TopMetal2", 1.00, 2002.80], ["TopMetal2", 2112.92, 862.80], ["TopMetal2", 2112.92, 1762.80]]
-sources.VSS = [["TopMetal2", 1.00, 652.80], ["TopMetal2", 1.00, 1312.80], ["TopMetal2", 1.00, 1972.80], ["TopMetal2", 2112.92, 892.80], ["TopMetal2", 2112.92, 1792.80]]
+sources.VDD = [["TopMetal2", 1.00, 682.80], ["TopMetal2", 1.00, 1342.80], ["TopMetal2", 1.00, 2002.80], ["TopMetal2", 2109.08, 862.80], ["TopMetal2", 2109.08, 1762.80]]
+sources.VSS = [["TopMetal2", 1.00, 652.80], ["TopMetal2", 1.00, 1312.80], ["TopMetal2", 1.00, 1972.80], ["TopMetal2", 2109.08, 892.80], ["TopMetal2", 2109.08, 1792.80]]
 
 # DECKS
 # The top has over 10,000 cells, so its drc runs the kit's main rules, as a
