@@ -689,6 +689,12 @@ so its mutants are drawn in ``corr_link`` and must show at the top's ports.
      - 99.4 %
      - 29 of 30
      - 18 of 20
+   * - ``dinard_corr``
+     - registered selects
+     - 99.8 %
+     - 99.4 %
+     - 29 of 30
+     - 18 of 20
    * - ``corr_link``
      - before
      - 98.9 %
@@ -725,6 +731,12 @@ so its mutants are drawn in ``corr_link`` and must show at the top's ports.
      - 99.7 %
      - 27 of 30
      - 18 of 20
+   * - ``corr_link``
+     - registered selects
+     - 100 %
+     - 99.7 %
+     - 27 of 30
+     - 18 of 20
 
 The bars are 90 % of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic, and both levels meet them. The memory faults
@@ -748,6 +760,10 @@ with ``gap_phases`` as an extra testbench. Sign-off prints the same figures
 for the twelve bench runs alone, so the case adds no line, branch or mutant
 to either level. It guards a timing that only a gap inside a block
 shows. Every survivor of both draws falls in a group of the table below.
+The "registered selects" rows are the release 1.1 build's whole runs, on
+the RTL with the shared multipliers' registered operand selects and the
+stage assertions that arm after four edges of reset; the survivors are
+those of the rows above.
 
 Exclusions, each with its reason, stand in the sign-off configurations of
 both levels. They cover the 16-bit clamps of the stages and of the rebuilt

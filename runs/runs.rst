@@ -249,3 +249,18 @@ runs; partition setup +0.143 ns, hold +0.045 ns, area 388,142 um2, signed
 off; top setup -0.016 ns (TNS -0.016 ns), hold +0.044 ns, area 424,673 um2,
 no overflow, no router violations, not signed off (slack, clocks, and IR on
 feed taps since corrected).
+
+Release 1.1 build (``release-1.1.rst``): ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` in a clean clone of c92b8c7, continued after each
+later flow or assertion commit up to 7a30255 with only the changed stages
+redone. The partition's whole run (29 passed) and release run (30 passed)
+ended ``SIGNOFF PASS``: 24,736 placed cells, setup +0.152 ns, hold +0.049 ns,
+32.13 mW, area 385,553 um2. The top's whole run ended ``SIGNOFF PASS`` with
+29 checks passed, goals included: 21,837 placed cells, setup +0.083 ns, hold
++0.027 ns, clock slew 64.9 ps, IR drop 0.526% (VDD) and 0.524% (VSS), 146.43
+mW in the workload, area 415,740 um2, die 5,591,200 um2, no router
+violations. Its figures are in ``signoff.csv``. On the way the partition's
+gate simulation (random start values) and the top's gate simulation and
+equivalence (delay lines on emptied gated leaves), setup (-0.119 ns on a
+delay-line read) and IR (old feed taps) failed once each; the record gives
+each cause and fix.

@@ -17,30 +17,31 @@ The picture is the top level as streamed to GDS: four partitions in two rows
 around the spine, the upper row mirrored, and the four delay lines in chain
 order along the spine.
 
-**Status: release 1.0 (commit 5acf1b9) is the signed-off release; release
-1.1 is in progress on main and is not signed off.** Release 1.0's whole
-sign-off runs of the partition `corr_link` and of the top `dinard_corr` end
-`SIGNOFF PASS`, and so do their release runs (`signoff run --release`), on
-the release build described below, which one `make signoff` from a clean
-checkout of commit 7efbf78 made whole; `git checkout 5acf1b9 && make
-signoff` builds it again. One item of the specification stays unmet there
-and is listed in `signoff/pending`: the 2:1 outline (the die is 1.25 times
-as high as it is wide). The project's own checks (`make own-checks`) all
-pass on the same build.
+**Status: release 1.1 is signed off; release 1.0 (commit 5acf1b9) is the
+earlier release.** Release 1.1's whole sign-off runs of the partition
+`corr_link` and of the top `dinard_corr` end `SIGNOFF PASS`, and so do their
+release runs (`signoff run --release`), on the build that `make signoff`
+made from a clean clone (section Release 1.1, `runs/release-1.1.rst`);
+`runs/signoff.csv` holds that build's figures. One item of the specification
+stays unmet and is listed in `signoff/pending`: the 2:1 outline (the die is
+about 1.25 times as high as it is wide). The project's own checks (`make own-checks`) all pass on the same build. Release 1.0 is built
+again by `git checkout 5acf1b9 && make signoff`.
 
-Main holds release 1.1, which recovers area and power (section Release 1.1
-below): two multipliers instead of four in each of the partition's
-`carrier_nco` and `regenerator`, with the residual one cycle later per stage;
+Release 1.1 recovers area and power against release 1.0: two multipliers
+instead of four in each of the partition's `carrier_nco` and `regenerator`,
+with registered operand selects, and the residual one cycle later per stage;
 new bench cases for a gap before a block's last sample; the top's scan order
 by clock-gate group; and flow changes at the top (registers on clock trunks
-and far sinks handled by the clock tree stage, partition views with the
-top's clock edge and a 0.5 ns input limit, five ECO rounds, partition-edge
-diodes only where the antenna check cannot judge a net). The figures and
-tables below are release 1.0's until a release 1.1 build replaces them.
+and far from their leaves handled by the clock tree stage, partition views
+with the top's clock edge and a 0.5 ns input limit, five ECO rounds with
+port hold repair in the timing round, partition-edge diodes only where a
+net can need one).
 
 ## Targets
 
-These are release 1.0's figures. Each figure names the run behind it; the runs and their records are in
+The table gives release 1.0's figures, as measured on its release build;
+release 1.1's are in the section Release 1.1 and, figure by figure against
+release 1.0, in `runs/release-1.1.rst`. Each figure names the run behind it; the runs and their records are in
 `runs/` (`runs/runs.rst`). "Partition run" is the whole sign-off run of
 `corr_link` and "top run" the whole sign-off run of `dinard_corr`, both on
 the release build (RTL of commit 33958a8 with the flow of commit c699e20,
@@ -97,45 +98,56 @@ and both whole runs and both release runs ended `SIGNOFF PASS`.
 
 Release 1.1 keeps every port and register of release 1.0 and the released
 bench and cases byte for byte; the residual's fixed delay grows by one cycle
-per stage (`doc/interface.rst`, residual delay). Its targets:
+per stage (`doc/interface.rst`, residual delay). It was built by `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` in a clean clone, continued
+after each of the flow and assertion commits that the build's failed runs
+called for; every stage whose inputs changed was redone
+(`runs/release-1.1.rst`, which also gives release 1.0 and release 1.1 side
+by side). Its targets:
 
-| target | release 1.0 | release 1.1 goal |
-|---|---|---|
-| partition placed cells | 28,654 | at most 25,000 |
-| top placed cells | 22,964 | at most 21,964 |
-| workload power | 147.2 mW | below 147.2 mW |
-| idle standard-cell power | 12.8% | at most 15% |
-| top setup / hold | +0.056 / +0.006 ns | at least as in release 1.0 |
-| partition setup / hold | +0.169 / +0.036 ns | at least +0.100 / +0.030 ns |
+| target | release 1.0 | release 1.1 goal | release 1.1 |
+|---|---|---|---|
+| partition placed cells | 28,654 | at most 25,000 | 24,736 |
+| top placed cells | 22,964 | at most 21,964 | 21,837 |
+| workload power | 147.2 mW | below 147.2 mW | 146.43 mW |
+| idle standard-cell power | 12.8% | at most 15% | 13.0% |
+| top setup / hold | +0.056 / +0.006 ns | at least as in release 1.0 | +0.083 / +0.027 ns |
+| partition setup / hold | +0.169 / +0.036 ns | at least +0.100 / +0.030 ns | +0.152 / +0.049 ns |
 
-Done on main: the specification's new schedules and timing tables
-(`doc/plan.rst`), the design review's R14 and R15, the partition RTL with
-the bench passing bit-exact, the gap cases of each slot phase with a fault
-that ties the schedule to the slot counter, trial synthesis (26,331 to
-22,533 synthesized cells, `runs/trial-synthesis.rst`), the top's netlist
-record (`runs/top-netlist-1.1.rst`) and flow (`runs/top-flow-1.1.rst`).
-No release 1.1 build has been signed off yet. The first build, one `make
-signoff` from a clean checkout of commit c431840, signed off the partition
-in its whole run (24,977 placed cells, setup +0.143 ns, hold +0.045 ns) and
-failed at the top: one register-file path 16 ps short, 11 clock pins of the
-register file over 150 ps (234 ps), and feed taps still at release 1.0's
-die, since corrected. Its top has 22,575 placed cells and 148.55 mW in the
-workload, so the top cell goal and the power goal are missed on that build
-(`runs/release-1.1-attempt.rst`).
+Done: the specification's new schedules and timing tables (`doc/plan.rst`),
+the design review's R14, R15 and G6, the partition RTL with two multipliers
+in each of `carrier_nco` and `regenerator` and registered operand selects,
+the gap cases of each slot phase with a fault that ties the schedule to the
+slot counter, trial synthesis (`runs/trial-synthesis.rst`), the top's
+netlist record (`runs/top-netlist-1.1.rst`), flow (`runs/top-flow-1.1.rst`)
+and partition-input diodes (`runs/partition-antenna.rst`). The first build
+(commit c431840) is recorded in `runs/release-1.1-attempt.rst`.
 
 ## RTL freeze
 
 The RTL is frozen at commit 09d1fd9 (see the plan's RTL freeze section). Later
-RTL changes need a reason from a report, a review or a failing test. Two have
-followed. Commit 397cea7 lets four assertions wait for the reset, because
+RTL changes need a reason from a report, a review or a failing test. Two
+followed in release 1.0. Commit 397cea7 lets four assertions wait for the reset, because
 gate simulation from random register values failed every run. Commit 33958a8
 puts the spine's enable-loaded registers behind clock gates of their own and
 registers the register file's write strobes, because the idle power report
 read 19.2% against 15% (most of it in the spine's free-running registers and
 their clock tree) and the top's worst path (-0.100 ns) was the write decode.
-The gating plan is entered in the design review as G1 to G5.
+The gating plan is entered in the design review as G1 to G5. Release 1.1 added three: the shared multipliers of the wipe-off and the
+rebuild (trial synthesis of release 1.0, review R14 and R15), their
+registered operand selects (the first release 1.1 build's workload power,
+review G6), and stage assertions that arm after four edges of reset (gate
+simulation from random values); the plan's RTL freeze section gives each
+reason.
 
 ## Verification
+
+The results below are release 1.0's release build, except where a row names
+release 1.1; release 1.1's own checks are listed in `runs/release-1.1.rst`.
+On release 1.1 the bench, coverage (partition 100% and 99.7%, top 99.8% and
+99.4%), mutants (partition 27 of 30 and 18 of 20, top 29 of 30 and 18 of
+20), gate simulation (24 of 24 at each level), equivalence and the RTL
+match pass in both levels' whole runs.
 
 | check | result | run |
 |---|---|---|
@@ -156,41 +168,32 @@ The gating plan is entered in the design review as G1 to G5.
 
 - The specification asks for a 2:1 outline. Square partitions in two rows of
   two around a horizontal spine are always taller than wide, so the die stays
-  1.25 times as high as it is wide (design review R10). The die-area goals of
-  both levels are met; the top's die is 2,654 um2 under its goal, so the
-  spine cannot grow by another row.
+  about 1.25 times as high as it is wide (design review R10). The die-area
+  goals of both levels are met.
 - The partition views give each input a scalar setup and hold time, taken
-  with a sharp edge, so sign-off does not see a slow edge at a partition
-  input. The partition-input round buffers every net slower than 0.5 ns at
-  a partition input (59 nets); the flat check is the check that covers the
+  with a sharp edge. Every data input of the views carries a 0.5 ns
+  transition limit that the top's repair meets; the flat check covers the
   rest.
-- Hold at the top has 6 ps to spare at the fast corner (register file to
-  loop engine). The flow's own extraction read +0.029 ns on the same
-  database.
 - The top's recorded DRC runs the kit's main rules only, as the configuration
   sets for a design over 10,000 cells; the extra rules run in full on the
-  partition, whose GDS the top merges. A DRC-only run of the release build's
-  top GDS with the extra rules, through a copy of the configuration, passed
-  (862 rules, no marker), and so did the stricter antenna deck of sign-off's
-  closing notes (`runs/dinard_corr-layout.rst`, release build). The kit's
-  density rules are run at neither level (fill cells, no metal fill).
-- Placement repair builds 3,041 buffers at the top for Liberty's fanout limit
-  of 8, the largest part of the growth from 16,368 cells at the floorplan to
-  22,964 placed (`runs/dinard_corr-layout.rst`). It was not reduced.
-- Flow 1.1 moves two of the release build's ECO fixes into their stages: the
-  clock tree stage puts registers that the tree builder leaves on trunk nets
-  behind leaf buffers of their own, and the partition views hold every data
-  input to 0.5 ns and carry an edge at the clock pin, so that paths launched
-  in a partition read within 2 ps of the flat check for setup and 10.3 ps
-  for hold (25 and 22 ps with the release views). The top's sequence after
-  routing is five rounds again. Flow 1.1 has been run on release data
-  through global routing only, and the release build was made with the
-  nine-round flow (Top flow 1.1, "Stage runs on release data").
+  partition, whose GDS the top merges. The stricter antenna deck of
+  sign-off's closing notes was run on release 1.0's top GDS and not on
+  release 1.1's, whose partition inputs carry fewer diodes
+  (`runs/partition-antenna.rst`, Release 1.1 rule). The kit's density rules
+  are run at neither level (fill cells, no metal fill).
+- Placement repair still builds about 2,700 buffers at the top for Liberty's
+  fanout limit of 8; the scan enable and the core reset, which reach every
+  spine module, take about 1,030 of them (`runs/top-netlist-1.1.rst`).
+- The port budgets count from the register that sign-off finds nearest the
+  mean clock arrival, one corner at a time, and the flow reads them with
+  three corners in one session: it read hold at the sample inputs 0.046 ns
+  better than sign-off. The timing rounds give inputs with under 0.08 ns of
+  hold a delay cell, so the margin, not the flow's reading, closes them.
 - Mutants: the top's survivors (bit 4 of the early tap, which only a prompt
   the plan forbids would show, and two root-gate mutants that change power
   only) and the partition's are explained in `doc/verification.rst`. The
   root-gate mutants are caught by the clock-gate check, not by the bench.
-- The partition has about 10,000 more cells than planned, even at the
+- The partition has about 7,700 more cells than planned, even at the
   smallest accepted tap count (`runs/trial-synthesis.rst`).
 
 ## Tools
