@@ -71,6 +71,16 @@ the DC limit; idle power 13.0%; the floorplan rules of both final databases
 (partition 54.7%, top spine rows 57.8%, channels 29.76 um); the clock-gate
 check and the gap cases.
 
+``make own-checks-negative`` on this build: every own check fails on its
+damaged input as the target expects (cut scan chains at both levels, an
+unreadable report for the four-state run, flat timing, IR share, current
+density and idle power, an IR sum of 2.062% against 2%, off-grid and
+over-limit current files, crowded rows and broken or inverted chains in
+both final databases, a forced-open clock gate in all 12 runs), and the
+target ends without error. ``make handoff`` on this build: the hand-off
+views' read-back passes (0 failed) and memory BIST on the hand-off
+netlists passes (0 failed).
+
 Release 1.0 against release 1.1
 -------------------------------
 

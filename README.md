@@ -24,7 +24,7 @@ release runs (`signoff run --release`), on the build that `make signoff`
 made from a clean clone (section Release 1.1, `runs/release-1.1.rst`);
 `runs/signoff.csv` holds that build's figures. One item of the specification
 stays unmet and is listed in `signoff/pending`: the 2:1 outline (the die is
-about 1.25 times as high as it is wide). The project's own checks (`make own-checks`) all pass on the same build. Release 1.0 is built
+about 1.25 times as high as it is wide). The project's own checks (`make own-checks`) all pass on the same build, every one fails on its damaged input (`make own-checks-negative`), and the hand-off views' read-back and memory BIST pass (`make handoff`). Release 1.0 is built
 again by `git checkout 5acf1b9 && make signoff`.
 
 Release 1.1 recovers area and power against release 1.0: two multipliers
