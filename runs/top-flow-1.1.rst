@@ -173,3 +173,15 @@ Not done
   partition's ``final.odb`` with ``flow/corr_link/views.tcl``.
 - ``make check-flat-timing`` was not run as a target. Its script's session
   was used for the path comparison above.
+
+Release 1.1 build
+-----------------
+
+The release 1.1 build (``release-1.1.rst``) added a sixth round, ``eco6``: a
+second timing round after the antenna round, which the finish stage now
+reads, because a delay-line read path that the first timing round had
+clocked early read -0.119 ns once routed. Both timing rounds always repair
+(setup margin 0.05 ns), give registers that a data input reaches with less
+than 0.08 ns of fast-corner hold a delay cell, and repair capacitance
+violators; the antenna round repairs capacitance violators too.
+

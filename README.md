@@ -33,8 +33,8 @@ with registered operand selects, and the residual one cycle later per stage;
 new bench cases for a gap before a block's last sample; the top's scan order
 by clock-gate group; and flow changes at the top (registers on clock trunks
 and far from their leaves handled by the clock tree stage, partition views
-with the top's clock edge and a 0.5 ns input limit, five ECO rounds with
-port hold repair in the timing round, partition-edge diodes only where a
+with the top's clock edge and a 0.5 ns input limit, six ECO rounds (a second timing
+round after the antenna round) with port hold repair, partition-edge diodes only where a
 net can need one).
 
 ## Targets
