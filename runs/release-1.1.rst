@@ -2,9 +2,10 @@ Release 1.1 build
 =================
 
 Run: ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clean clone of
-commit c92b8c7 on an empty build folder. While it ran, three commits came in
-and the same ``make signoff`` was started again in that clone after each;
-every stage whose inputs changed was redone and no other:
+commit c92b8c7 on an empty build folder. While it ran, later commits came in
+and the same ``make signoff`` (once only ``make signoff-top`` and ``make
+own-checks``) was started again in that clone after each; every stage whose
+inputs changed was redone and no other:
 
 - c20636c (top timing and antenna rounds) arrived while the top was being
   routed, before any ECO round had run.
@@ -12,12 +13,21 @@ every stage whose inputs changed was redone and no other:
   failed gate simulation (below). It changes the top's RTL, so the top was
   redone from synthesis; the partition's stages do not read that file and
   were kept.
-- 61aba62 (top clock tree stage) arrived after the top's sign-off run had
-  failed (below), and the top was redone from its clock tree stage.
+- 61aba62 and 1a9292b (top clock tree stage) arrived after the top's
+  sign-off run had failed and after the stage had stopped on its new sink
+  check (below); the top was redone from its clock tree stage.
+- b5ad891 and 6ebea87 (second timing round) arrived after the top's
+  sign-off run had failed setup (below); the first timing round was redone,
+  since both rounds read its script, and the rounds after it.
+- 7a30255 (feed taps in the top's sign-off configuration) arrived after the
+  top's sign-off run had failed IR; only the top's sign-off run and the own
+  checks were run again.
 
 The partition's stages were therefore made once, from c92b8c7, whose
-partition files are those of 61aba62, and the top's from 61aba62. The
-documentation commits after 61aba62 change no file that a stage reads.
+partition files are those of 7a30255, and the top's stages from the commits
+above. The documentation commits after 7a30255 change no file that a stage
+reads. The build was not repeated by one uninterrupted ``make signoff`` from
+a clean checkout.
 
 Runs that failed on the way
 ---------------------------
@@ -30,7 +40,7 @@ Runs that failed on the way
   logic reset (two edges behind) had cleared a random valid. The RTL run of
   the same bench from random values passed for seeds 1 to 5. The assertions
   now arm once the reset has been held for four edges (plan, RTL freeze,
-  fifth change); the same netlist then passed seeds 1 to 8.
+  fifth change); the same netlist then passed seeds 1 to 6.
 - Top sign-off on 17a28ab: ``FAIL gatesim`` (12 of 24, every final-netlist
   run: residual ``7ff7ff``) and ``FAIL equiv`` (the clock pins of the delay
   lines of stages 0 and 1 differ from the synthesized netlist). The clock
@@ -40,6 +50,19 @@ Runs that failed on the way
   those empty leaves of gated clocks. The stage now moves such a leaf's
   buffer beside its registers, stops on a clock net without sinks, and gives
   a delay line only a leaf with at least one ungated flop.
+- Top clock tree stage on 61aba62: stopped on that new check, on a
+  register-file leaf that two groups of far registers had emptied. Since
+  1a9292b the leaf buffer moves beside the first group and keeps it.
+- Top sign-off on 1a9292b: ``FAIL slack``, setup -0.119 ns from the delay
+  line of stage 2 (``A_DOUT[1]``) to its BIST compare register. The first
+  timing round had clocked that delay line early from estimated wires, and
+  once routed the path missed; no later round repaired timing. A second
+  timing round after the antenna round (b5ad891) moves an early delay-line
+  clock one level further up the tree (6ebea87, after the round had stopped
+  on walking the tree again from its own buffer).
+- Top sign-off on 6ebea87: ``ERROR ir``, the configuration's feed taps at
+  the first release 1.1 build's ring; corrected in 7a30255 from the grid
+  stage's report.
 
 Result
 ------
