@@ -20,12 +20,18 @@ order along the spine.
 **Status: release 1.1 is signed off; release 1.0 (commit 5acf1b9) is the
 earlier release.** Release 1.1's whole sign-off runs of the partition
 `corr_link` and of the top `dinard_corr` end `SIGNOFF PASS`, and so do their
-release runs (`signoff run --release`), on the build that `make signoff`
-made from a clean clone (section Release 1.1, `runs/release-1.1.rst`);
-`runs/signoff.csv` holds that build's figures. One item of the specification
-stays unmet and is listed in `signoff/pending`: the 2:1 outline (the die is
-about 1.25 times as high as it is wide). The project's own checks (`make own-checks`) all pass on the same build, every one fails on its damaged input (`make own-checks-negative`), and the hand-off views' read-back and memory BIST pass (`make handoff`). Release 1.0 is built
-again by `git checkout 5acf1b9 && make signoff`.
+release runs (`signoff run --release`), on the build of the flow and RTL of
+commit 7a30255 that `make signoff` made in a clean clone, continued after
+each later fix with the changed stages redone (section Release 1.1,
+`runs/release-1.1.rst`); one uninterrupted `make signoff` from a clean
+checkout has not yet repeated it. `runs/signoff.csv` holds that build's
+figures. One item of the specification stays unmet and is listed in
+`signoff/pending`: the 2:1 outline (the die is about 1.25 times as high as
+it is wide). The project's own checks (`make own-checks`) all pass on the
+same build, every one fails on its damaged input (`make
+own-checks-negative`), and the hand-off views' read-back and memory BIST
+pass (`make handoff`). Release 1.0 is built again by `git checkout 5acf1b9
+&& make signoff`.
 
 Release 1.1 recovers area and power against release 1.0: two multipliers
 instead of four in each of the partition's `carrier_nco` and `regenerator`,
@@ -33,15 +39,16 @@ with registered operand selects, and the residual one cycle later per stage;
 new bench cases for a gap before a block's last sample; the top's scan order
 by clock-gate group; and flow changes at the top (registers on clock trunks
 and far from their leaves handled by the clock tree stage, partition views
-with the top's clock edge and a 0.5 ns input limit, six ECO rounds (a second timing
-round after the antenna round) with port hold repair, partition-edge diodes only where a
-net can need one).
+with the top's clock edge and a 0.5 ns input limit, six ECO rounds (a
+second timing round after the antenna round) with port hold repair,
+partition-edge diodes only where a net can need one).
 
 ## Targets
 
 The table gives release 1.0's figures, as measured on its release build;
 release 1.1's are in the section Release 1.1 and, figure by figure against
-release 1.0, in `runs/release-1.1.rst`. Each figure names the run behind it; the runs and their records are in
+release 1.0, in `runs/release-1.1.rst`. Each figure names the run behind it;
+the runs and their records are in
 `runs/` (`runs/runs.rst`). "Partition run" is the whole sign-off run of
 `corr_link` and "top run" the whole sign-off run of `dinard_corr`, both on
 the release build (RTL of commit 33958a8 with the flow of commit c699e20,
