@@ -169,9 +169,10 @@ the block's straps, or on TopMetal1 and below, which the block uses.
 Figures and their workloads
 ---------------------------
 
-Every figure below comes from the release build (RTL of commit 33958a8,
-flow of commit c699e20, made by one ``make signoff`` from a clean checkout
-of commit 7efbf78), on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
+Every figure below comes from the release 1.1 build (flow and RTL of
+commit 7a30255, made by ``make signoff`` in a clean clone and continued
+after each fix with the changed stages redone; the run record of release
+1.1), on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
 tracking, cancellation on, full-scale noise-like samples; 420.1 us of
 simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
 Idle load is the bench run ``idle`` (links disabled, samples arriving, APB
@@ -186,39 +187,39 @@ without cell delays, so glitch power is left out.
      - limit
      - source, corner and activity
    * - static IR drop at peak, top
-     - 0.561% (VDD), 0.570% (VSS)
+     - 0.526% (VDD), 0.524% (VSS)
      - 1.0%
      - sign-off's ``ir`` check at the typical corner, fed at the five taps
-       per rail, on the ``workload`` activity (100% of 77,314 pins
+       per rail, on the ``workload`` activity (100% of 75,582 pins
        annotated)
    * - static IR drop at peak, partition
-     - 0.060% (VDD), 0.061% (VSS)
+     - 0.079% (VDD), 0.070% (VSS)
      - 0.6%
      - the partition's own run, fed over its TopMetal1 pins
    * - static IR drop, both levels at 1.25 x peak
-     - 0.776% (VDD), 0.788% (VSS)
+     - 0.757% (VDD), 0.743% (VSS)
      - 2%
      - ``scripts/ir_share.py``, the sum of the two levels' drops
    * - current density, worst stripe
-     - 29.2% (a Metal1 rail, 0.10 mA); TopMetal2 22.5%, TopMetal1 9.5%,
-       the partitions' TopMetal1 straps 10.0%, Metal5 3.4%
+     - 31.5% (a Metal1 rail, 0.111 mA); TopMetal2 21.9%, TopMetal1 9.0%,
+       the partitions' TopMetal1 straps 10.2%, Metal5 2.9%
      - 70% of the DC limit at 125 C
      - ``scripts/current_density.py`` on the top run's currents at 1.25 x
        peak, every stripe and via of both levels
    * - current density, worst via
-     - TopVia2 7.2% (35 cuts, 20.1 mA), Via1 to Via4 5.2%, TopVia1 4.9%
+     - TopVia2 7.0% (35 cuts, 19.5 mA), Via1 to Via4 5.6%, TopVia1 4.1%
      - 70%
      - as above
    * - current density, partition alone
-     - 19.9% (a Metal1 rail)
+     - 23.6% (a Metal1 rail)
      - 70%
      - the partition's own run
    * - workload power
-     - top 147.2 mW, each partition 32.3 mW of it
+     - top 146.4 mW, each partition 32.1 mW of it
      -
      - sign-off's ``power`` check, typical corner
    * - idle standard-cell power
-     - 12.8% (18.3 mW at idle against 143.0 mW under the workload)
+     - 13.0% (18.5 mW at idle against 142.6 mW under the workload)
      - 15% of full load
      - ``scripts/idle_power.py``, typical corner, macros excluded
    * - memory BIST
@@ -227,20 +228,21 @@ without cell delays, so glitch power is left out.
      - ``make handoff`` (``scripts/bist_final.py``, Verilator on the
        hand-off netlists)
    * - scan shift
-     - 5 chains, 13,833 of 13,833 flops shifted at their traced lengths
+     - 5 chains, 13,657 of 13,657 flops shifted at their traced lengths
      -
      - ``scripts/check_scan.py`` on the final netlists, zero-delay
        Verilator
 
 At idle the top's own cells draw 13.6 mW, most of it (8.7 mW) in the clock
-tree up to the clock gates, and the four partitions 4.7 mW behind their
-closed root gates. The split by level, unit and group is in the idle-power
+tree up to the clock gates, and the four partitions 4.9 mW behind their
+closed root gates (groups of ``scripts/idle_power.py`` on the release 1.1
+build). The split by level, unit and group is in the idle-power
 run record.
 
 Outline and pins
 ----------------
 
-The outline is 2,199.36 um wide by 2,740.50 um high (6.03 mm2). The
+The outline is 2,110.08 um wide by 2,649.78 um high (5.59 mm2). The
 partitions are placed in two rows of two, the upper row (``u_link1``,
 ``u_link3``) mirrored about the x axis so that every partition's pins face the
 spine. Sample, APB and test pins are on the west edge at the height of the
