@@ -127,9 +127,35 @@ gets one. On the release 1.1 partition 69 of the 87 inputs have a share of
 inputs at the top need no diode. The route stage of the release 1.1 build
 placed 375 diodes at the partitions' edges.
 
-Not run on release 1.1: the stricter antenna deck of sign-off's closing
-notes on the merged GDS. Sign-off's antenna check (the kit's rules) passes,
+Sign-off's antenna check (the kit's rules) passes on the release 1.1 top,
 and the top's ``check_antennas`` after the last round reports no net over
-the ratio; a net whose top share ends between 180 and 200 after the later
+the ratio. A net whose top share ends between 180 and 200 after the later
 rounds' repair (margin 0) can reach 220 with the partition's share, the
-level that those notes let stand.
+level that sign-off's closing notes let stand.
+
+The stricter antenna deck of those notes ran on the release 1.1 top's GDS
+(partition GDS merged, 9 minutes). It marks 76 shapes at 10 places, every
+one a cumulative-ratio rule (Ant.b, Metal3 to TopMetal2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - places
+     - worst cumulative ratio
+   * - ``u_link1``, at its pin edge (a partition input without a diode)
+     - 4
+     - 213
+   * - inside the delay line of stage 1
+     - 3
+     - 242
+   * - inside the delay line of stage 2
+     - 3
+     - 235
+
+The partition places stay within the 220 that the notes let stand. The six
+places inside the delay lines exceed it (205 to 242). Release 1.0's top was
+clean under the same deck. The nets behind these SRAM input gates were not
+traced, so whether they are inputs that the timing rounds' buffers or the
+new routing lengthened is not known, and they were not repaired: this is
+an open item of release 1.1.
