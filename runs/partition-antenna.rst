@@ -155,7 +155,7 @@ one a cumulative-ratio rule (Ant.b, Metal3 to TopMetal2):
 
 The partition places stay within the 220 that the notes let stand. The six
 places inside the delay lines exceed it (205 to 242). Release 1.0's top was
-clean under the same deck. The nets behind these SRAM input gates were not
+clean under the same deck. The nets behind these marks were not
 traced, so whether they are inputs that the timing rounds' buffers or the
 new routing lengthened is not known, and they were not repaired: this is
 an open item of release 1.1.

@@ -188,9 +188,9 @@ match pass in both levels' whole runs.
 - The stricter antenna deck of sign-off's closing notes, which credits no
   driver, marks release 1.1's top GDS at 10 places: four at `u_link1`'s
   inputs (ratio up to 213, within the 220 that the notes let stand) and six
-  at SRAM input gates of the delay lines of stages 1 and 2 (205 to 242).
-  Release 1.0's top was clean under it. Those nets were not traced or
-  repaired (`runs/partition-antenna.rst`, Release 1.1 rule). Sign-off's
+  inside the SRAMs of the delay lines of stages 1 and 2 (205 to 242).
+  Release 1.0's top was clean under it. The nets behind them were not
+  traced or repaired (`runs/partition-antenna.rst`, Release 1.1 rule). Sign-off's
   antenna check, with the kit's rules, passes.
 - Placement repair still builds about 2,700 buffers at the top for Liberty's
   fanout limit of 8; the scan enable and the core reset, which reach every
