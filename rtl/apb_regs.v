@@ -123,15 +123,26 @@ module apb_regs (
   );
 
   // Cleared straight from the core reset pin, so that even a short core
-  // reset is seen here and ends the transfer in flight.
+  // reset is seen here and ends the transfer in flight. The clear falls at
+  // any instant against apb_clk, so the slave reads it only through one more
+  // flop that the clear does not touch: every decision of the slave sees the
+  // fall at the same edge.
+  wire core_up_async;
+  reg  core_up_q;
+
   sync_2ff #(
     .RESET_VALUE(1'b0)
   ) u_core_sync (
     .clk(apb_clk),
     .rst_n(core_alarm_n),
     .d(rst_n),
-    .q(core_up_apb)
+    .q(core_up_async)
   );
+
+  always @(posedge apb_clk)
+    core_up_q <= core_up_async;
+
+  assign core_up_apb = core_up_q;
 
   // CORE SIDE
   reg_file u_file (

@@ -75,7 +75,11 @@ module code_nco (
   wire [7:0] word_after = (word_now == len_m1[13:6]) ? 8'd0 : word_now + 8'd1;
   wire       side_valid = side ? valid[1] : valid[0];
   wire       fetch_side = side_valid ? ~side : side;
-  wire       drop = load | refresh | (refresh_next & (fetch_side != side)) | (crossing & (fetch_side == side));
+  // A new code length can change the word after the current one. In a
+  // crossing, that word is the one being left, which the crossing itself
+  // invalidates, so the word being entered stays valid.
+  wire       refresh_after = refresh_next & ~crossing;
+  wire       drop = load | refresh | (refresh_after & (fetch_side != side)) | (crossing & (fetch_side == side));
 
   assign fetch_req = ~(valid[0] & valid[1]);
   assign fetch_addr = side_valid ? word_after : word_now;
@@ -92,8 +96,7 @@ module code_nco (
   end
 
   // A crossing invalidates the word it leaves; that wins over an arrival
-  // into the same register, which would hold the old word. A new code
-  // length can change the word after the current one.
+  // into the same register, which would hold the old word.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 2'b00;
@@ -102,7 +105,7 @@ module code_nco (
     end else begin
       if (arriving)
         valid[arrive_side] <= 1'b1;
-      if (refresh_next)
+      if (refresh_after)
         valid[~side] <= 1'b0;
       if (crossing)
         valid[side] <= 1'b0;

@@ -188,8 +188,10 @@ module link_ctrl (
     end
   end
 
-  always @(posedge gclk) begin
-    if (bus_done && direct && cap_we && hold_space)
+  always @(posedge gclk or negedge logic_rst_n) begin
+    if (!logic_rst_n)
+      hold <= 32'd0;
+    else if (bus_done && direct && cap_we && hold_space)
       hold <= cap_wdata;
   end
 
@@ -207,7 +209,10 @@ module link_ctrl (
   assign first_taken = take & sample_first;
   assign idle = ~running;
   assign stop = running & ~enable;
-  wire       restart_now = first_taken & (~running | cancel_rise);
+  // A rise written in the cycle of a block's first sample counts at once,
+  // since that cycle's clear of cancel_rise would otherwise consume it.
+  wire       cancel_set = lctrl_write & cap_wdata[1] & ~cancel;
+  wire       restart_now = first_taken & (~running | cancel_rise | cancel_set);
   reg        first_1;
 
   always @(posedge gclk or negedge logic_rst_n) begin
@@ -235,7 +240,7 @@ module link_ctrl (
         position <= sample_first ? 8'd1 : position + 8'd1;
       if (!running || first_taken)
         cancel_rise <= 1'b0;
-      else if (lctrl_write && cap_wdata[1] && !cancel)
+      else if (cancel_set)
         cancel_rise <= 1'b1;
       if (!keep)
         block_ok <= 1'b0;
