@@ -135,7 +135,7 @@ The slave is APB3: a transfer has its setup cycle (``apb_psel`` = 1,
 ``apb_penable`` = 0) and one or more access cycles, and ends in the access
 cycle with ``apb_pready`` = 1. Every transfer takes wait states, since it is
 carried into the ``clk`` domain and back. ``apb_pslverr`` = 1 marks a transfer
-that had no effect.
+that had no effect, except a write cut by a core reset (see below).
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +143,14 @@ that had no effect.
    * - case
      - outcome
    * - core domain in reset
-     - ``apb_pslverr`` = 1 after one wait state, read data 0, no register or
-       memory changes
+     - ``apb_pslverr`` = 1 after one wait state, or two when the setup comes
+       within four ``apb_clk`` cycles after an APB reset ends, read data 0,
+       no register or memory changes
    * - transfer in flight when ``rst_n`` falls
-     - ends with ``apb_pslverr`` = 1
+     - ends with ``apb_pslverr`` = 1, or normally if the core had finished
+       the access before its reset acted. A write that ends with
+       ``apb_pslverr`` = 1 may still have been made, which shows only in the
+       code memory.
    * - setup cycle in the first ``apb_clk`` cycle after ``rst_n`` rises
      - ``apb_pslverr`` = 1, no effect
    * - setup cycle six or more ``apb_clk`` cycles after ``rst_n`` rises
@@ -154,9 +158,10 @@ that had no effect.
    * - APB reset asserted
      - ``apb_pready`` = 0, no transfer is taken
    * - first ``apb_clk`` cycle after APB reset ends
-     - a transfer may start. It is held in wait states until the core has
-       finished any access left from before the reset, then completes
-       normally.
+     - a transfer's setup cycle may begin at the first rising edge of
+       ``apb_clk`` after ``apb_rst_n`` rises. It is held in wait states
+       until the core has finished any access left from before the reset,
+       then completes normally.
    * - address not in the map below, including link offset 0x1C
      - ``apb_pslverr`` = 1, read data 0, no effect, nothing goes over the
        link bus
@@ -184,9 +189,9 @@ with unknown contents, and both resets must be applied before use.
        synchronized reset low, and the core logic is reset two cycles later.
        On release the logic leaves reset one cycle before the memory enables
        return. Every register of the map takes its reset value, and the loop
-       engine's integrators, ``UPDATES`` and ``LOCKED`` are cleared. Samples
-       are ignored and ``res_valid`` is 0. The code and dump memories keep
-       their contents.
+       engine's integrators, ``UPDATES`` and ``LOCKED`` are cleared and its
+       nominal code rates are set to 0x80000000. Samples are ignored and
+       ``res_valid`` is 0. The code and dump memories keep their contents.
    * - APB (``apb_rst_n``)
      - The core keeps running and the links keep tracking. An access that
        the core had taken before the reset is completed as issued, with the
@@ -305,7 +310,8 @@ Global page
      - W1C
      - 0
      - a start was refused because a link was enabled or BIST was running;
-       a refused start changes no other bit
+       a refused start changes no other bit. A refused start sets the bit
+       even when the same write clears it.
    * -
      -
      - 27:16
@@ -404,7 +410,8 @@ reached over its link bus. Those from 0x40 are held at the top.
      - ``REGEN``
      - RO
      - 0
-     - a block is being regenerated at the instant of the read
+     - 1 while a block's replay runs, from the block's last input sample to
+       its last regenerated sample, each edge to within 12 cycles
    * -
      -
      - 31:16
@@ -565,11 +572,12 @@ Collisions
      - both go over the link bus, one after the other; when both ask in one
        cycle the loop engine goes first. The later write stands, in the
        partition and in the loop engine's integrator. Either takes effect at
-       the next block start.
+       the next block start. An update is computed from the integrator as it
+       stood when its service started, so an APB write that lands during the
+       update is overwritten by the update's write.
    * - a code load while the code NCO fetches
      - fetch and load use separate slots; the order within a sample is free.
-       The NCO holds one prefetched word, so chips of up to two words around
-       the NCO's position may be old or new. Load codes into a disabled link.
+       Codes must be loaded only into a disabled link.
    * - dump reads while taps dump
      - a read of the bank being written returns the old or the new sum of a
        tap (order free); the bank of the last finished epoch is stable for one
@@ -580,11 +588,14 @@ Collisions
      - the write is taken; BIST keeps the link's memories until it ends, and
        the link starts at the first block after BIST
    * - sample while BIST runs or the core is in reset
-     - ignored, not counted in ``SMP_COUNT`` and not an overrun
+     - ignored, not counted in ``SMP_COUNT`` and not an overrun. A sample
+       taken within six cycles of a BIST start may or may not be counted in
+       ``SMP_COUNT``, and it never leaves as a residual.
    * - ``ENABLE`` or ``CANCEL`` cleared while a block is being regenerated
      - ``rg_valid`` drops at once, so that block is cancelled only in part.
        Its residual, and what every downstream link sums from it, depend on
-       the instant of the write.
+       the instant of the write. Setting the bit again does not resume that
+       block's regeneration.
 
 Partition ``corr_link``
 -----------------------

@@ -122,9 +122,10 @@ the epoch marker ``e(j) = 1``.
 
 A write of ``CODE_LEN`` acts on the code NCO at once and is not held for a
 block start. It must be made only to a disabled link or while no samples
-reach the link. Written to a running link, it refreshes the prefetched code
+reach the link, and must not set a running link's ``LEN_M1`` below its chip
+index ``C``. Written to a running link, it refreshes the prefetched code
 word, and the replay of that block switches length at the same code step as
-the tracking NCO. Only the first such write in a block is replayed this way.
+the tracking NCO. At most one such write may be made in a block.
 
 Taps and dumps
 ~~~~~~~~~~~~~~
@@ -147,7 +148,8 @@ is not dumped, because it starts part-way through a code period and the loop
 must not act on it.
 
 An epoch shorter than ``TAPS`` samples puts two markers in the chip line, and
-then two taps dump in one slot. Only the lower tap is written.
+then two taps dump in one slot. Only the lower tap is written, and
+``ep_done`` pulses only when tap ``TAPS-1`` is written.
 
 At the input's full scale (magnitude 2,047) a tap adds at most
 ``ceil(2047 x 127 x sqrt(2) / 128) = 2,873`` a sample, so a 32-bit
@@ -175,7 +177,8 @@ tap's next dump is suppressed, because its sum is partial:
 - a suppressed dump writes no word, gives no ``ep_done`` and is not counted
   in ``EPOCHS``;
 - epoch numbering runs on through it, so the banks keep alternating;
-- a marker on the restart sample itself is suppressed too.
+- if the restart sample carries a marker, that marker's dumps are the
+  suppressed ones.
 
 If an epoch marker is still in the chip line at that block start, the dumps
 of that epoch and the epoch count are undefined.
@@ -254,8 +257,10 @@ closed must use a prompt of 1 to ``TAPS-2``. The engine then computes, with
 - ``LOCKED = (|PI| >= THR)``, unsigned
 
 ``PROMPT``, ``LOOP_CTRL``, the gains and ``THR`` are used as they stand at the
-update, not as they were at the block start. An update that is pending when
-``LOOP_EN`` is cleared is still served.
+update, not as they were at the block start. A write of ``LOOP_CTRL``, a
+gain, ``THR`` or ``CODE_RATE`` that lands during an update may or may not be
+used by it. An update that is pending when ``LOOP_EN`` is cleared is still
+served.
 
 The engine writes ``CAR_RATE`` and then ``CODE_RATE`` to the partition, where
 they wait for the next block start. With four links pending at once the last
