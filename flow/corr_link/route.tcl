@@ -28,7 +28,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 10
+# Diodes only: after jumper insertion, the incremental global route of the
+# diodes' nets aborted in the 3D maze (GRT-0183 on mem_ok).
+repair_antennas -iterations 5 -ratio_margin 10 -diode_only
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
