@@ -130,8 +130,17 @@ reason = "the response is held from before the acknowledge rises and is taken by
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_rst.meta"]
 modes = ["func"]
-reason = "the core reset is synchronized on both edges by two flops with no asynchronous clear, and clears the APB side's core-up synchronizer directly"
+reason = "the core reset is synchronized on both edges by two flops with no asynchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_core_sync.meta", "u_regs.u_core_sync.sync"]
+stages = 3
+modes = ["func"]
+reason = "the core reset clears the APB side's core-up synchronizer directly, so that a short reset is caught, and the slave reads it only through a third flop that the clear does not touch, so that every decision of the slave sees the fall at one apb_clk edge"
 
 [[crossing]]
 scheme = "reset"
