@@ -28,9 +28,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ANTENNAS
-# Diodes only: after jumper insertion, the incremental global route of the
-# diodes' nets aborted in the 3D maze (GRT-0183 on mem_ok).
-repair_antennas -iterations 5 -ratio_margin 10 -diode_only
+source [file dirname [info script]]/../scripts/antenna_repair.tcl
+repair_antennas_global $reports
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
