@@ -61,7 +61,7 @@ $(LINK_DIR)/cts.odb: $(LINK_DIR)/cts.sig
 link-cts: $(LINK_DIR)/cts.odb
 
 $(LINK_DIR)/route.sig: $(LINK_DIR)/cts.odb FORCE
-	$(call signature,$(LINK_COMMON) flow/scripts/antenna_repair.tcl flow/corr_link/route.tcl $<)
+	$(call signature,$(LINK_COMMON) flow/corr_link/route.tcl $<)
 
 $(LINK_DIR)/route.odb: $(LINK_DIR)/route.sig
 	$(call run_stage,$(LINK_CONFIG),flow/corr_link/route.tcl,$(LINK_DIR))

@@ -142,8 +142,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # ANTENNAS
 # The partition's abstract gives each pin the gate and diffusion area behind
 # it, so the check also judges the nets across its edge.
-source [file dirname [info script]]/../scripts/antenna_repair.tcl
-repair_antennas_global $reports
+repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

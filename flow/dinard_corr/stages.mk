@@ -69,7 +69,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sig
 top-cts: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/route.sig: $(TOP_DIR)/cts.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/top_figures.tcl flow/scripts/antenna_repair.tcl flow/dinard_corr/route.tcl $<)
+	$(call signature,$(TOP_COMMON) flow/scripts/top_figures.tcl flow/dinard_corr/route.tcl $<)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/route.tcl,$(TOP_DIR))
