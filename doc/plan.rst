@@ -905,3 +905,25 @@ again, which armed the assertion, and the partition's logic, which follows
 its reset two edges later, still showed a random valid. The stages'
 assertions now arm once the reset has been held for four edges. Assertions
 do not synthesize, so the netlists keep their logic.
+
+A sixth change mends four defects that failing tests showed in the release
+1.1 RTL:
+
+- The core-up synchronizer of the APB side, which ``rst_n`` clears
+  directly, fed the slave's state flops, ``req`` and the held-word enables
+  with no ``apb_clk`` flop between, so one edge could see the fall at some of
+  them and not at others. A refused write then left ``req`` set, the core
+  made the write after its reset, and the slave hung. The slave now reads
+  the synchronizer through a third flop that the clear does not touch.
+- A ``CANCEL`` rise written in the cycle of a block's first sample was
+  consumed by that cycle's clear with no restart, while the block was still
+  regenerated. Such a rise now restarts the link at that block start.
+- A ``CODE_LEN`` write that met a word crossing of the code NCO invalidated
+  the word being entered and dropped its fetch, so the replay rebuilt one
+  sample with a stale chip. The crossing's own invalidation of the word left
+  now stands alone in that cycle, in both NCOs.
+- The held low half of the memory window had no reset, so ``MEM_LO`` did
+  not read 0 after a core reset. It now takes the logic reset.
+
+The tests that failed before the mend are listed in Dinard-CORR verification,
+RTL defect tests.

@@ -8,8 +8,9 @@ The model and the generator are Python 3 with numpy:
 
 - ``model/dinard_model.py`` holds the model. ``TAPS`` is a constant at its
   top and is 12, as in the RTL.
-- ``model/gen_cases.py`` builds the twelve bench runs and the case
-  ``gap_phases``, runs them through the model and writes
+- ``model/gen_cases.py`` builds the twelve bench runs and the cases
+  ``gap_phases``, ``memory_reset`` and ``length_switch``,
+  runs them through the model and writes
   ``tests/cases/NAME.stim`` and ``tests/cases/NAME.res``.
 
 The cases are regenerated with ``python3 model/gen_cases.py`` (about 3 s).
@@ -636,6 +637,125 @@ lock`` passed with 0 of 28 locked files changed. Not run for this change:
   which is the second outcome of R15 (subtraction at E+13);
 - a fault that ties the schedule to one fixed phase of the counter instead
   of the phase of the block's first sample.
+
+RTL defect tests
+----------------
+
+Four defects of the release 1.1 RTL were mended in commit e2bf771 (see the
+design plan, RTL freeze). Each has a test that fails on the RTL before the
+mend and passes after it, and a fault in ``tests/faults`` that puts the old
+lines back into a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - test
+     - before the mend
+   * - core reset reaches the APB slave's state flops, ``req`` and the
+       held-word enables with no ``apb_clk`` flop between
+     - sign-off's crossing check, with the core-up synchronizer's reset
+       entry at three stages
+     - ``stage 2 of 3 (u_regs.u_core_sync.sync) must feed one flip-flop of
+       its own clock and nothing else, and feeds
+       u_regs.u_slave.hold_addr[0] ... and 79 more``
+   * - ``CANCEL`` rise written in the cycle of a block's first sample
+     - ``make check-cancel-rise``
+     - ``FAIL offset 0: no restart at block 3 or 4, every dump from block 2
+       to 6 written``
+   * - ``CODE_LEN`` write meeting a word crossing of the replay NCO
+     - case ``length_switch``
+     - ``residual mismatch at res line 2732: expected 008f64, got 28c14c``
+   * - held low half of the memory window without a reset
+     - case ``memory_reset``
+     - ``read of 184 returned a4ac9c18, expected 00000000`` (stim line 59)
+
+The crossing check ran on the release 1.1 top's floorplan database. The
+other three ran on a clone of the commit before e2bf771 with the new tests
+copied in.
+
+Core reset at the APB slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released bench cannot show this defect in RTL simulation. Without
+delays every flop of the slave sees the cleared synchronizer at the same
+edge, so the split that the mend removes cannot occur, and ``core_reset``
+passes on the old RTL. The bench cannot cut a write by a core reset either,
+only a read (``RC``). So the fault ``core_up_skew.patch`` models the split:
+``req`` sees a fall of ``core_up`` one ``apb_clk`` edge after the state
+flops. The refused transfer then stays requested, the core makes it after
+its reset and holds its acknowledge, and the next transfer never completes.
+The ``RC`` of ``core_reset`` hangs in this way, so sign-off's bench check
+fails with the fault applied (sign-off's faults check, top level).
+
+CANCEL rise
+~~~~~~~~~~~
+
+The bench runs each APB transfer to its end before the next sample, so it
+cannot land a write in a chosen cycle against a block start.
+``tests/own/cancel_rise_tb.sv`` is a partition testbench (Icarus) that
+loads a 124-chip code at half a chip per sample, so that every block start
+carries a marker, and lands the link bus write of ``LCTRL`` = 3 at offsets
+-4 to +4 cycles from ``first_taken`` of block 3. For every offset it
+checks:
+
+- exactly one block start from block 2 on writes no dump word, and it is
+  block 3 or block 4
+- every other block start writes 12 words and gives one ``ep_done``, and the
+  dump bank keeps alternating
+- ``rg_valid`` counts 248 for every whole block from the restart block on
+  and 0 before, so block 3 is regenerated only if it is the restart block
+- ``EPOCHS`` reads 4, the number of ``ep_done`` pulses seen
+
+A write that lands before ``first_taken`` must restart at block 3 and one
+after it at block 4, which is stricter than the rule. Only offset 0 may give
+either. The test reads ``lctrl_write``, ``cap_wdata`` and ``first_taken``
+to confirm the landing cycle and the dump memory's write strobe to count
+words, so it runs on RTL only. The regenerated values and the dumped sums
+are not compared with a reference, and ``LOOP_EN`` is not covered, since
+the loop engine is at the top. ``make check-cancel-rise-negative`` applies
+``cancel_rise.patch`` and expects the offset 0 failure.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - checked
+   * - ``memory_reset``
+     - On every link, ``MEM_ADDR`` = 7, a ``MEM_HI`` write with no
+       ``MEM_LO`` write before it, ``MEM_ADDR`` = 7 again, then reads of
+       ``MEM_LO`` and ``MEM_HI``. The sequence runs after power-up, after a
+       core reset, and after ``MEM_LO`` writes to every link followed by a
+       core reset.
+     - ``MEM_LO`` reads 0 every time, and ``MEM_ADDR`` reads 0 after the
+       reset.
+   * - ``length_switch``
+     - Link 0 alone with cancellation on, prompt tap 0, 0.5 chip per sample,
+       amplitude 400 and noise sigma 150, 14 blocks. A 725-chip length up
+       to block 6 puts block 11 on chip 639 with fraction 0, the last chip
+       of word 9, and ``LEN_M1`` is 1000 from block 6. In a pause before
+       block 11 ``LEN_M1`` is set to 670. Two samples later the link stands
+       on chip 640, and ``LEN_M1`` is set to 668 in a second pause.
+     - Every residual, ``CODE_PHASE`` and dump bank 1.
+
+In ``length_switch`` chip 640 is -1 and the first chip of every other code
+word is +1, so a stale word in place of word 10 always gives the wrong chip.
+The generator asserts that block 11 starts on chips 639, 639 and 640 and
+that the signal follows the tracked chips. On the old RTL only residual
+sample 2 of block 11 differs. The power-up part of ``memory_reset`` passes
+on the old RTL, because Verilator starts every register at 0. With
+``+verilator+rand+reset+2`` the old RTL fails at stim line 6.
+
+Both cases run under ``make check-cases``, and the faults
+``length_crossing.patch`` and ``memory_hold_reset.patch`` are held by
+sign-off's faults check at partition level. Coverage and mutants run both
+cases through benches of their own at both levels, as they run
+``gap_phases``. The fault ``cancel_rise.patch`` is held there too, with
+``make check-cancel-rise`` as its test.
 
 Coverage and mutants
 --------------------

@@ -512,10 +512,118 @@ def run_gap_phases(rng):
     return stream, {}
 
 
+def window_without_low_half(stream, rng, link):
+    high = int(rng.integers(1, 2 ** 32))
+    stream.write(link_address(link, MEM_ADDR), 7)
+    stream.write(link_address(link, MEM_HI), high)
+    stream.write(link_address(link, MEM_ADDR), 7)
+    stream.read(link_address(link, MEM_LO))
+    stream.read(link_address(link, MEM_HI))
+
+
+def run_memory_reset(rng):
+    stream = Stream()
+    stream.comment('code word 7 written with no MEM_LO write since power-up')
+    for link in range(LINKS):
+        window_without_low_half(stream, rng, link)
+
+    stream.comment('the same after a core reset')
+    stream.core_reset(12)
+    stream.marker()
+    stream.gap(24)
+    for link in range(LINKS):
+        window_without_low_half(stream, rng, link)
+
+    stream.comment('low halves held, then a core reset')
+    for link in range(LINKS):
+        stream.write(link_address(link, MEM_LO), int(rng.integers(1, 2 ** 32)))
+    stream.core_reset(12)
+    stream.marker()
+    stream.gap(24)
+    for link in range(LINKS):
+        stream.read(link_address(link, MEM_ADDR))
+        window_without_low_half(stream, rng, link)
+    stream.end(100)
+    return stream, {}
+
+
+def tracked_chips(count, rate, changes):
+    """Chip index of each of `count` samples from the link start, with
+    CODE_LEN changes {sample: LEN_M1} made before those samples."""
+    chip = fraction = 0
+    chips = np.zeros(count, dtype=np.int64)
+    for index in range(count):
+        length = changes.get(index)
+        if length is not None:
+            last = length
+        chips[index] = chip
+        fraction += rate
+        if fraction >> 32:
+            chip = 0 if chip == last else chip + 1
+        fraction &= 0xFFFFFFFF
+    return chips
+
+
+def run_length_switch(rng):
+    stream = Stream()
+    prompt = 0
+    amplitude = 400
+    doppler = rate_word(1.3e-4)
+    code = random_code(rng, 1001)
+    # Chip 640 is -1 and the first chip of every other word is +1, so a stale
+    # word in place of word 10 gives a wrong chip.
+    code[::64] = 0
+    code[640] = 1
+
+    # The 725-chip start puts block 6 on chip 19, and so block 11 on chip 639
+    blocks = 14
+    switch = 11 * BLOCK
+    changes = {0: 724, 6 * BLOCK: 1000, switch: 670, switch + 2: 668}
+    count = blocks * BLOCK
+    chips = tracked_chips(count + prompt, RATE_HALF, changes)[:count]
+    lagged = np.concatenate((np.zeros(prompt, dtype=np.int64), chips[:count - prompt]))
+    theta = 2 * np.pi * (0.3 + np.arange(count) * (doppler / 2 ** 32))
+    signs = 1 - 2 * code[lagged]
+    data_i = np.round(amplitude * signs * np.cos(theta) + rng.normal(0, 150, count))
+    data_q = np.round(amplitude * signs * np.sin(theta) + rng.normal(0, 150, count))
+    data_i = np.clip(data_i, -2047, 2047).astype(np.int64)
+    data_q = np.clip(data_q, -2047, 2047).astype(np.int64)
+
+    stream.load_code(0, code)
+    stream.write(link_address(0, CODE_LEN), 724)
+    stream.write(link_address(0, PROMPT), prompt)
+    stream.write(link_address(0, CAR_RATE), doppler)
+    stream.write(link_address(0, CODE_RATE), RATE_HALF)
+    stream.write(link_address(0, LCTRL), 3)
+    stream.samples(data_i[:6 * BLOCK], data_q[:6 * BLOCK], FULL)
+    stream.comment('full code length in a pause at a block start, on chip 19')
+    stream.gap(1400)
+    stream.write(link_address(0, CODE_LEN), 1000)
+    stream.samples(data_i[6 * BLOCK:switch], data_q[6 * BLOCK:switch], FULL)
+    stream.comment('block 11 starts on chip 639, the last chip of word 9')
+    stream.gap(1400)
+    stream.write(link_address(0, CODE_LEN), 670)
+    stream.samples(data_i[switch:switch + 2], data_q[switch:switch + 2], FULL)
+    stream.comment('two samples later the link stands on chip 640, the first of word 10')
+    stream.gap(40)
+    stream.write(link_address(0, CODE_LEN), 668)
+    stream.samples(data_i[switch + 2:], data_q[switch + 2:], FULL)
+    stream.gap(DRAIN)
+    stream.read(link_address(0, CODE_PHASE))
+    stream.comment('epoch 1, which ends in block 11')
+    stream.write(link_address(0, MEM_ADDR), 0x100 | 32)
+    for _ in range(TAPS):
+        stream.read(link_address(0, MEM_LO))
+        stream.read(link_address(0, MEM_HI))
+    stream.end(DRAIN)
+    return stream, {'chips': chips, 'switch': switch}
+
+
 RUNS = [('workload', run_workload), ('idle', run_idle), ('loop', run_loop), ('gaps', run_gaps),
         ('overrun', run_overrun), ('core_reset', run_core_reset), ('apb_reset', run_apb_reset),
         ('relink', run_relink), ('bist', run_bist), ('access', run_access), ('cancel', run_cancel),
-        ('bist_fault', run_bist_fault), ('gap_phases', run_gap_phases)]
+        ('bist_fault', run_bist_fault), ('gap_phases', run_gap_phases),
+        ('memory_reset', run_memory_reset), ('length_switch', run_length_switch)]
 
 
 # SUMMARY AND SELF-CHECKS
@@ -546,6 +654,11 @@ def check(name, model, info):
         assert any(abs(update[6]) >= 32767 for update in updates), 'code discriminator never saturates'
     if name == 'gaps':
         assert model.segments[0].history[1]['phase'][BLOCK - 1] // 64 == 1, 'link 1 not in code word 1'
+    if name == 'length_switch':
+        phase = model.segments[0].history[0]['phase']
+        switch = info['switch']
+        assert list(phase[switch:switch + 3]) == [639, 639, 640], 'block 11 does not start on chip 639'
+        assert (phase == info['chips']).all(), 'the signal does not follow the tracked chips'
     if name == 'gap_phases':
         assert all(powers[link][1] < powers[link][0] for link in range(LINKS)), 'a link did not lower the power'
     if name == 'overrun':

@@ -214,3 +214,25 @@ report-cells:
 	  | grep "^HOLD" | tee $(CHECKS_DIR)/cells/hold.txt
 	DB=$(abspath $(TOP_PLACE_ODB)) MIN_BUFFERS=5 openroad -exit -no_init -threads 1 scripts/fanout_trees.tcl \
 	  | grep "^FANOUT" | tee $(CHECKS_DIR)/cells/fanout.txt
+
+# CANCEL RISE
+# A partition testbench lands the LCTRL write that raises CANCEL at offsets
+# around a block's first sample. The negative run uses a copy of the RTL in
+# which that cycle's clear of cancel_rise wins over the rise.
+CANCEL_RISE_NEGATIVE = $(CHECKS_DIR)/cancel_rise_negative
+
+.PHONY: check-cancel-rise check-cancel-rise-negative
+own-checks: check-cancel-rise
+own-checks-negative: check-cancel-rise-negative
+
+check-cancel-rise:
+	python3 scripts/check_cancel_rise.py --scratch $(CHECKS_DIR)/cancel_rise
+
+check-cancel-rise-negative:
+	rm -rf $(CANCEL_RISE_NEGATIVE)
+	@mkdir -p $(CANCEL_RISE_NEGATIVE)
+	cp -r rtl $(CANCEL_RISE_NEGATIVE)/rtl
+	patch -s -p1 -d $(CANCEL_RISE_NEGATIVE) < tests/faults/cancel_rise.patch
+	! python3 scripts/check_cancel_rise.py --rtl $(CANCEL_RISE_NEGATIVE)/rtl --scratch $(CANCEL_RISE_NEGATIVE) \
+	  | tee $(CANCEL_RISE_NEGATIVE).log
+	grep -q "^FAIL offset 0: no restart at block 3 or 4" $(CANCEL_RISE_NEGATIVE).log

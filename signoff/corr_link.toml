@@ -89,7 +89,7 @@ reason = "each scan chain ends on a lockup latch that holds its last bit against
 
 # EXTRA BENCH
 # The bench check runs only the design's twelve cases, so coverage and
-# mutants get gap_phases through a second bench of the same files.
+# mutants get the other cases through more benches of the same files.
 
 [[extra_bench]]
 top = "dinard_corr_tb"
@@ -97,6 +97,20 @@ files = ["rtl/rst_sync.v", "rtl/smp_front.v", "rtl/cancel_stage.v", "rtl/loop_en
          "rtl/reg_file.v", "rtl/apb_regs.v", "rtl/mbist_ctrl.v", "rtl/dinard_corr.v", "tb/sram_faults.sv",
          "tb/dinard_corr_tb.sv"]
 plusargs = ["+test=gap_phases"]
+
+[[extra_bench]]
+top = "dinard_corr_tb"
+files = ["rtl/rst_sync.v", "rtl/smp_front.v", "rtl/cancel_stage.v", "rtl/loop_engine.v", "rtl/apb_slave.v",
+         "rtl/reg_file.v", "rtl/apb_regs.v", "rtl/mbist_ctrl.v", "rtl/dinard_corr.v", "tb/sram_faults.sv",
+         "tb/dinard_corr_tb.sv"]
+plusargs = ["+test=memory_reset"]
+
+[[extra_bench]]
+top = "dinard_corr_tb"
+files = ["rtl/rst_sync.v", "rtl/smp_front.v", "rtl/cancel_stage.v", "rtl/loop_engine.v", "rtl/apb_slave.v",
+         "rtl/reg_file.v", "rtl/apb_regs.v", "rtl/mbist_ctrl.v", "rtl/dinard_corr.v", "tb/sram_faults.sv",
+         "tb/dinard_corr_tb.sv"]
+plusargs = ["+test=length_switch"]
 
 # FAULTS
 # The wipe-off and block sum tied to the slot counter, as in design review
@@ -106,6 +120,23 @@ plusargs = ["+test=gap_phases"]
 patch = "tests/faults/slot_schedule.patch"
 command = "make check-cases CHECKS_DIR=build/checks"
 says = "FAIL gap_phases"
+
+# The mended defects, each with its old lines back.
+
+[[fault]]
+patch = "tests/faults/length_crossing.patch"
+command = "make check-cases CHECKS_DIR=build/checks"
+says = "FAIL length_switch"
+
+[[fault]]
+patch = "tests/faults/memory_hold_reset.patch"
+command = "make check-cases CHECKS_DIR=build/checks"
+says = "FAIL memory_reset"
+
+[[fault]]
+patch = "tests/faults/cancel_rise.patch"
+command = "make check-cancel-rise CHECKS_DIR=build/checks"
+says = "FAIL offset 0: no restart at block 3 or 4"
 
 # COVERAGE EXCLUSIONS
 

@@ -156,12 +156,32 @@ reason = "the release of the synchronized core reset reaches the APB side throug
 
 # EXTRA BENCH
 # The bench check runs only the design's twelve cases, so coverage and
-# mutants get gap_phases through a second bench of the same files.
+# mutants get the other cases through more benches of the same files.
 
 [[extra_bench]]
 top = "dinard_corr_tb"
 files = ["tb/sram_faults.sv", "tb/dinard_corr_tb.sv"]
 plusargs = ["+test=gap_phases"]
+
+[[extra_bench]]
+top = "dinard_corr_tb"
+files = ["tb/sram_faults.sv", "tb/dinard_corr_tb.sv"]
+plusargs = ["+test=memory_reset"]
+
+[[extra_bench]]
+top = "dinard_corr_tb"
+files = ["tb/sram_faults.sv", "tb/dinard_corr_tb.sv"]
+plusargs = ["+test=length_switch"]
+
+# FAULTS
+# req sees a fall of core_up one apb_clk edge after the state flops, the
+# split that the core-up synchronizer allowed before it had a flop of its
+# own. The RC of core_reset then hangs.
+
+[[fault]]
+name = "core_up_skew"
+patch = "tests/faults/core_up_skew.patch"
+fails = "bench"
 
 # COVERAGE EXCLUSIONS
 
