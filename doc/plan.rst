@@ -566,9 +566,13 @@ request.
 ``rst_n`` is synchronized on both edges by two flops with no asynchronous
 clear, because an asynchronous assertion could move the SRAM address and
 enables inside the macro's setup and hold window and corrupt the code
-memories. The partitions receive the synchronizer's output. The reset
-sequences of both levels and the outcome of each reset are given in the
-interface note.
+memories. The partitions receive the synchronizer's output. The APB side
+has a core-up synchronizer that ``rst_n`` clears directly, so that even a
+short core reset ends the transfer in flight. The slave reads it through a
+third flop that the clear does not touch, so that its state, its request and
+the held-word enables all see the fall at the same ``apb_clk`` edge. The
+reset sequences of both levels and the outcome of each reset are given in
+the interface note.
 
 The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and
 ``test_mode`` are 1. ``test_mode`` holds the internal resets released and
