@@ -114,6 +114,11 @@ dict for {inst iterms} $sram_clocks {
 }
 estimate_parasitics -placement
 
+# REGISTERS ON TRUNKS
+source [file dirname [info script]]/../scripts/clock_trunks.tcl
+move_trunk_registers
+estimate_parasitics -placement
+
 # REPAIR AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree exists. Both corners are repaired, setup at the slow one and

@@ -52,7 +52,7 @@ check-floorplan-negative: $(LINK_DIR)/floorplan.odb
 
 # CLOCK TREE, ROUTING AND FILL
 $(LINK_DIR)/cts.sig: $(LINK_DIR)/place.odb FORCE
-	$(call signature,$(LINK_COMMON) flow/corr_link/cts.tcl $<)
+	$(call signature,$(LINK_COMMON) flow/scripts/clock_trunks.tcl flow/corr_link/cts.tcl $<)
 
 $(LINK_DIR)/cts.odb: $(LINK_DIR)/cts.sig
 	$(call run_stage,$(LINK_CONFIG),flow/corr_link/cts.tcl,$(LINK_DIR))

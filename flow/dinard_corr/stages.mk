@@ -60,7 +60,7 @@ check-floorplan-top-negative: $(TOP_DIR)/bad_floorplan.odb
 
 # CLOCK TREE, ROUTE AND FINISH
 $(TOP_DIR)/cts.sig: $(TOP_DIR)/place.odb FORCE
-	$(call signature,$(TOP_COMMON) flow/scripts/top_scan.tcl flow/dinard_corr/cts.tcl $<)
+	$(call signature,$(TOP_COMMON) flow/scripts/top_scan.tcl flow/scripts/clock_trunks.tcl flow/dinard_corr/cts.tcl $<)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/cts.tcl,$(TOP_DIR))
