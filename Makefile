@@ -27,12 +27,12 @@ include scripts/checks.mk
 
 # CI
 # The bench, coverage and mutants of both levels run beside the flow part,
-# and the clock-gate and case checks after them.
+# and the clock-gate, case and CANCEL rise checks after them.
 # signoff exits non-zero on a failed check that is not on the pending list.
 .PHONY: ci ci-function-link ci-function-top
 ci:
 	$(MAKE) -j3 NUM_CORES=4 ci-function-link ci-function-top ci-flow
-	$(MAKE) NUM_CORES=4 check-gates check-cases
+	$(MAKE) NUM_CORES=4 check-gates check-cases check-cancel-rise
 
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
