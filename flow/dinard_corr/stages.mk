@@ -96,7 +96,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco6.odb
+top-eco: $(TOP_DIR)/eco7.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -138,7 +138,17 @@ $(TOP_DIR)/eco6.odb: $(TOP_DIR)/eco6.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco5,extract6)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco5 ECO_TO=eco6,eco6)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco6.odb FORCE
+# A third timing round repairs what the second round's reroute broke. In the
+# release 1.2 build one register-file read path read -0.001 ns after the
+# second round, its nand4_1 driving 0.11 pF with a 1.93 ns edge.
+$(TOP_DIR)/eco7.sig: $(TOP_DIR)/eco6.odb FORCE
+	$(call signature,$(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl flow/dinard_corr/eco_timing.tcl $<)
+
+$(TOP_DIR)/eco7.odb: $(TOP_DIR)/eco7.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco6,extract7)
+	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco6 ECO_TO=eco7,eco7)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco7.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig
