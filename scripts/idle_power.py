@@ -62,8 +62,45 @@ def simulate(args, scratch):
                      scratch / f"{test}.log", 3600)
         if not re.search(r"^BENCH PASS$", output, re.M) or "BENCH FAIL" in output:
             raise Unreadable(f"the {test} run did not pass on the netlists, see {scratch / test}.log")
-        activity[test] = vcd
+        activity[test] = dut_only(vcd)
     return activity
+
+
+# Verilator traces the bench's own variables whatever scope $dumpvars names,
+# and OpenSTA's read_vcd stops with "stoll" on a 64-bit one that holds a
+# negative value (last_accepted = -8). Only the variables under dut are kept.
+def dut_only(vcd):
+    kept_ids = set()
+    scopes = []
+    header = []
+    with open(vcd) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                scopes.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                scopes.pop()
+            elif words[:1] == ["$var"]:
+                if scopes[:2] != ["dinard_corr_tb", "dut"]:
+                    continue
+                kept_ids.add(words[3])
+            header.append(line)
+            if words[:1] == ["$enddefinitions"]:
+                break
+        if not kept_ids:
+            raise Unreadable(f"{vcd} holds no variable under dinard_corr_tb.dut")
+        filtered = vcd.with_suffix(".dut.vcd")
+        with open(filtered, "w") as target:
+            target.writelines(header)
+            for line in source:
+                if line[0] in "#$":
+                    target.write(line)
+                elif line[0] in "br":
+                    if line.split()[1] in kept_ids:
+                        target.write(line)
+                elif line[1:].strip() in kept_ids:
+                    target.write(line)
+    return filtered
 
 
 # POWER
