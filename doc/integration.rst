@@ -169,10 +169,11 @@ the block's straps, or on TopMetal1 and below, which the block uses.
 Figures and their workloads
 ---------------------------
 
-Every figure below comes from the release 1.1 build (flow and RTL of
-commit 7a30255, made by ``make signoff`` in a clean clone and continued
-after each fix with the changed stages redone; the run record of release
-1.1), on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
+Every figure below comes from the release 1.2 build (RTL of commit
+e2bf771 with the flow of commit 61e2e93, made by ``make signoff`` in a clean
+clone and continued after each fix with the changed stages redone; the run
+record of release 1.2), on the final netlists with their extracted
+parasitics. Peak load is the bench run ``workload`` (four links
 tracking, cancellation on, full-scale noise-like samples; 420.1 us of
 simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
 Idle load is the bench run ``idle`` (links disabled, samples arriving, APB
@@ -187,39 +188,39 @@ without cell delays, so glitch power is left out.
      - limit
      - source, corner and activity
    * - static IR drop at peak, top
-     - 0.526% (VDD), 0.524% (VSS)
+     - 0.531% (VDD), 0.529% (VSS)
      - 1.0%
      - sign-off's ``ir`` check at the typical corner, fed at the five taps
-       per rail, on the ``workload`` activity (100% of 75,582 pins
+       per rail, on the ``workload`` activity (100% of 76,183 pins
        annotated)
    * - static IR drop at peak, partition
-     - 0.079% (VDD), 0.070% (VSS)
+     - 0.077% (VDD), 0.079% (VSS)
      - 0.6%
      - the partition's own run, fed over its TopMetal1 pins
    * - static IR drop, both levels at 1.25 x peak
-     - 0.757% (VDD), 0.743% (VSS)
+     - 0.761% (VDD), 0.761% (VSS)
      - 2%
      - ``scripts/ir_share.py``, the sum of the two levels' drops
    * - current density, worst stripe
-     - 31.5% (a Metal1 rail, 0.111 mA); TopMetal2 21.9%, TopMetal1 9.0%,
-       the partitions' TopMetal1 straps 10.2%, Metal5 2.9%
+     - 35.1% (a Metal1 rail, 0.123 mA); TopMetal2 22.1%, TopMetal1 9.1%,
+       the partitions' TopMetal1 straps 10.3%, Metal5 2.9%
      - 70% of the DC limit at 125 C
      - ``scripts/current_density.py`` on the top run's currents at 1.25 x
        peak, every stripe and via of both levels
    * - current density, worst via
-     - TopVia2 7.0% (35 cuts, 19.5 mA), Via1 to Via4 5.6%, TopVia1 4.1%
+     - TopVia2 7.0% (35 cuts, 19.6 mA), Via1 to Via4 4.6%, TopVia1 4.1%
      - 70%
      - as above
    * - current density, partition alone
-     - 23.6% (a Metal1 rail)
+     - 22.6% (a Metal1 rail)
      - 70%
      - the partition's own run
    * - workload power
-     - top 146.4 mW, each partition 32.1 mW of it
+     - top 147.9 mW, each partition 32.4 mW of it
      -
      - sign-off's ``power`` check, typical corner
    * - idle standard-cell power
-     - 13.0% (18.5 mW at idle against 142.6 mW under the workload)
+     - 12.9% (18.6 mW at idle against 143.9 mW under the workload)
      - 15% of full load
      - ``scripts/idle_power.py``, typical corner, macros excluded
    * - memory BIST
@@ -228,14 +229,14 @@ without cell delays, so glitch power is left out.
      - ``make handoff`` (``scripts/bist_final.py``, Verilator on the
        hand-off netlists)
    * - scan shift
-     - 5 chains, 13,657 of 13,657 flops shifted at their traced lengths
+     - 5 chains, 13,658 of 13,658 flops shifted at their traced lengths
      -
      - ``scripts/check_scan.py`` on the final netlists, zero-delay
        Verilator
 
-At idle the top's own cells draw 13.6 mW, most of it (8.7 mW) in the clock
-tree up to the clock gates, and the four partitions 4.9 mW behind their
-closed root gates (groups of ``scripts/idle_power.py`` on the release 1.1
+At idle the top's own cells draw 13.8 mW, most of it (8.8 mW) in the clock
+tree up to the clock gates, and the four partitions 4.8 mW behind their
+closed root gates (groups of ``scripts/idle_power.py`` on the release 1.2
 build). The split by level, unit and group is in the idle-power
 run record.
 

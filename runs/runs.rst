@@ -171,6 +171,24 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - not routed
      - 416,472 at the clock tree
+   * - corr_link, release 1.2 build (``release-1.2.rst``)
+     - e2bf771
+     - GDS, whole and release sign-off runs
+     - +0.146 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0 (router and KLayout deck)
+     - 386,179
+   * - dinard_corr, release 1.2 build (``release-1.2.rst``)
+     - e2bf771
+     - GDS, whole and release sign-off runs
+     - +0.050 ns
+     - 0
+     - +0.021 ns
+     - 0
+     - 0 (router and KLayout deck, main rules)
+     - 419,956
 
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
@@ -264,3 +282,18 @@ gate simulation (random start values) and the top's gate simulation and
 equivalence (delay lines on emptied gated leaves), setup (-0.119 ns on a
 delay-line read) and IR (old feed taps) failed once each; the record gives
 each cause and fix.
+
+Release 1.2 build (``release-1.2.rst``): ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` in a clean clone of e2bf771 (the four RTL mends),
+continued after each later flow commit up to 61e2e93 with only the changed
+stages redone. The partition's route stage aborted twice in its antenna
+repair (GRT-0183), its sign-off failed clock slew (a register on a trunk,
+217 ps) and capacitance (an SRAM output, 64.28 fF) once each, and the top's
+sign-off failed setup by 0.001 ns once; the record gives each cause and fix.
+Final: the partition's whole run (29 passed) and release run (30 passed)
+ended ``SIGNOFF PASS``: 24,736 placed cells, setup +0.146 ns, hold
++0.045 ns, 32.43 mW, area 386,179 um2. The top's whole run (30 passed, goals
+included) and release run (31 passed) ended ``SIGNOFF PASS``: 22,227 placed
+cells, setup +0.050 ns, hold +0.021 ns, clock slew 52.6 ps, IR drop 0.531%
+(VDD) and 0.529% (VSS), 147.87 mW in the workload, area 419,956 um2, die
+5,591,248 um2, no router violations. Its figures are in ``signoff.csv``.

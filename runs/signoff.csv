@@ -3,32 +3,32 @@ corr_link,bench_cycles_per_sample,4
 corr_link,bench_samples_lost,0
 corr_link,bench_workload_end_ns,318034
 corr_link,bench_workload_start_ns,19749.8
-corr_link,cell_area_um2,385553
+corr_link,cell_area_um2,386179
 corr_link,core_area_um2,967075
 corr_link,die_area_um2,1.01093e+06
 corr_link,excepted_endpoints,0
 corr_link,exceptions,2
-corr_link,hold_slack_ns,0.048801
+corr_link,hold_slack_ns,0.044948
 corr_link,period_ns,7.518
-corr_link,power_mw,32.1335
-corr_link,setup_slack_ns,0.151963
-corr_link,synth_cells,22363
-corr_link,timed_endpoints,12795
-corr_link,wire_length_um,1.17153e+06
+corr_link,power_mw,32.4344
+corr_link,setup_slack_ns,0.145933
+corr_link,synth_cells,22303
+corr_link,timed_endpoints,12827
+corr_link,wire_length_um,1.19204e+06
 dinard_corr,bench_cycles_per_sample,4
 dinard_corr,bench_samples_lost,0
 dinard_corr,bench_workload_end_ns,318034
 dinard_corr,bench_workload_start_ns,19749.8
-dinard_corr,cell_area_um2,415739
+dinard_corr,cell_area_um2,419956
 dinard_corr,core_area_um2,5.24638e+06
 dinard_corr,die_area_um2,5.59125e+06
 dinard_corr,excepted_endpoints,338
 dinard_corr,exceptions,8
-dinard_corr,hold_slack_ns,0.026954
+dinard_corr,hold_slack_ns,0.021101
 dinard_corr,max_delays_ns,7.518
 dinard_corr,period_ns,7.518
-dinard_corr,power_mw,146.431
-dinard_corr,setup_slack_ns,0.08303
-dinard_corr,synth_cells,17080
-dinard_corr,timed_endpoints,17181
-dinard_corr,wire_length_um,2.00241e+06
+dinard_corr,power_mw,147.871
+dinard_corr,setup_slack_ns,0.04991
+dinard_corr,synth_cells,17082
+dinard_corr,timed_endpoints,17183
+dinard_corr,wire_length_um,1.97578e+06
