@@ -1,6 +1,8 @@
 TOP_DIR = $(BUILD)/dinard_corr
 TOP_CONFIG = flow/dinard_corr/config.mk
-TOP_COMMON = $(TOP_CONFIG) flow/stage.mk flow/scripts/common.tcl flow/scripts/corner_rc.tcl flow/constraints/dinard_corr.sdc
+# Every stage reads the partition's views, so each signature holds them.
+TOP_COMMON = $(TOP_CONFIG) flow/stage.mk flow/scripts/common.tcl flow/scripts/corner_rc.tcl flow/constraints/dinard_corr.sdc \
+  $(LINK_VIEWS)
 VIEWS_DIR = $(LINK_VIEW_DIR)
 VIEW_CORNERS = slow typ fast
 
@@ -13,7 +15,7 @@ $(LINK_VIEWS): $(LINK_VIEW_DIR)/written
 
 # TOP STAGES
 $(TOP_DIR)/floorplan.sig: $(TOP_SYNTH)/1_2_yosys.v $(LINK_VIEWS) FORCE
-	$(call signature,$(TOP_COMMON) flow/dinard_corr/floorplan.tcl $< $(LINK_VIEWS))
+	$(call signature,$(TOP_COMMON) flow/dinard_corr/floorplan.tcl $<)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/floorplan.tcl,$(TOP_DIR))
