@@ -2,8 +2,9 @@ source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/../scripts/eco_repairs.tcl
 
 # TIMING ROUND
-# Runs after the design-rule round (eco4) and again after the antenna round
-# (eco6), each time on the previous round's extracted wires. The delay lines whose read paths miss
+# Runs three times, each on the previous round's extracted wires: as eco4
+# after the design-rule round, as eco6 after the antenna round, and as eco7
+# after eco6. The delay lines whose read paths miss
 # setup get an early clock, design rules and then timing are repaired with
 # a margin, port inputs get hold delay where their margin is thin, drivers
 # still over their capacitance limit are repaired, and the changed nets are
