@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 
-read_stage eco7
+read_stage eco10
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 set area [expr {$area / [$block getDbUnitsPerMicron] ** 2}]
-set violations [regexp -all -line {^violation type} [exec cat $reports/eco7_drc.rpt]]
+set violations [regexp -all -line {^violation type} [exec cat $reports/eco10_drc.rpt]]
 
 # DATABASE
 # Written before extraction, which drops the router's patches.

@@ -98,7 +98,7 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sig
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco.tcl,$(TOP_DIR),ECO_FROM=eco ECO_TO=eco2,eco2)
 
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/eco7.odb
+top-eco: $(TOP_DIR)/eco10.odb
 
 TOP_FINAL = $(TOP_DIR)/final
 
@@ -150,7 +150,40 @@ $(TOP_DIR)/eco7.odb: $(TOP_DIR)/eco7.sig
 	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco6,extract7)
 	$(call run_stage,$(TOP_CONFIG),flow/dinard_corr/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco6 ECO_TO=eco7,eco7)
 
-$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco7.odb FORCE
+# CHECKED ROUNDS
+# The third round's reroute can lengthen nets that it did not change. In the
+# first build from a clean checkout of the release 1.2 flow, one register-file
+# read net went from 138 to 166 fF after it (setup -0.065 ns) and a placement
+# buffer to 302.3 fF against 300 fF. Up to three checked rounds follow, each
+# the shared timing round on the previous round's extracted wires: a round
+# whose input meets setup, hold and every capacitance limit saves it
+# unchanged, and one that does not repairs it and routes the changed nets.
+# The rounds that follow then check that reroute.
+TOP_CHECKED = $(TOP_COMMON) flow/scripts/eco_repairs.tcl flow/scripts/corner_rc.tcl flow/scripts/extract.tcl \
+  flow/scripts/eco_timing.tcl
+
+$(TOP_DIR)/eco8.sig: $(TOP_DIR)/eco7.odb FORCE
+	$(call signature,$(TOP_CHECKED) $<)
+
+$(TOP_DIR)/eco8.odb: $(TOP_DIR)/eco8.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco7,extract8)
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco7 ECO_TO=eco8,eco8)
+
+$(TOP_DIR)/eco9.sig: $(TOP_DIR)/eco8.odb FORCE
+	$(call signature,$(TOP_CHECKED) $<)
+
+$(TOP_DIR)/eco9.odb: $(TOP_DIR)/eco9.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco8,extract9)
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco8 ECO_TO=eco9,eco9)
+
+$(TOP_DIR)/eco10.sig: $(TOP_DIR)/eco9.odb FORCE
+	$(call signature,$(TOP_CHECKED) $<)
+
+$(TOP_DIR)/eco10.odb: $(TOP_DIR)/eco10.sig
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/extract.tcl,$(TOP_DIR),ECO_FROM=eco9,extract10)
+	$(call run_stage,$(TOP_CONFIG),flow/scripts/eco_timing.tcl,$(TOP_DIR),ECO_FROM=eco9 ECO_TO=eco10,eco10)
+
+$(TOP_DIR)/finish.sig: $(TOP_DIR)/eco10.odb FORCE
 	$(call signature,$(TOP_COMMON) flow/dinard_corr/finish.tcl $<)
 
 $(TOP_FINAL)/final.odb: $(TOP_DIR)/finish.sig

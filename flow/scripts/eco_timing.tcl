@@ -2,7 +2,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_repairs.tcl
 
 # TIMING ROUND
-# Runs after the design-rule round, on that round's extracted wires. Where
+# Runs on the previous round's extracted wires: at the partition after the
+# design-rule round, at the top three times after its last timing round. Where
 # setup, hold and capacitance already pass, the database is saved unchanged
 # and nothing is routed again. Otherwise what fails is repaired and the
 # changed nets rerouted. The design-rule round's own reroute can push a net
