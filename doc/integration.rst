@@ -129,18 +129,19 @@ clock gate.
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 3,432 (4 x 666 in the partitions, 768 in the top)
+     - 3,388 (4 x 655 in the partitions, 768 in the top)
    * - 1 to 3
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk``
-     - 3,437 each (4 x 667 in the partitions, 769 in the top)
+     - 3,393 each (4 x 656 in the partitions, 769 in the top)
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``apb_clk``
-     - 90
+     - 91
 
-Each chain passes chain k of ``u_link0`` to ``u_link3`` and then its top
-segment, and every segment ends on a lockup latch. Memory BIST is started in
+The lengths are those that the scan check traced and shifted on the final
+netlists of the release 1.2 build. Each chain passes chain k of ``u_link0``
+to ``u_link3`` and then its top segment, and every segment ends on a lockup latch. Memory BIST is started in
 ``func`` mode by writing ``TEST.BIST_START``, and is refused while a link is
 enabled. It runs March C- on all twelve macros (2,563 cycles of ``clk`` on a
 256-word macro, 643 on a 64-word one) and reports in ``TEST.BIST_FAIL``.
@@ -151,29 +152,31 @@ Power
 
 The block is fed from the chip's core ring on TopMetal2 through five taps
 per rail. The chip must not route over the block on TopMetal2, which carries
-the block's straps, or on TopMetal1 and below, which the block uses.
+the block's straps, or on TopMetal1 and below, which the block uses. The
+taps are the points on TopMetal2 that the top's grid stage gives for the
+west and east edges in the release 1.2 build, and sign-off's IR check feeds
+the grid there.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - west edge (x = 1.0 um), heights
-     - east edge (x = 2,198.4 um), heights
+     - east edge (x = 2,109.08 um), heights
    * - VDD
-     - 682.8, 1,342.8, 2,062.8 um
-     - 922.8, 1,822.8 um
+     - 682.8, 1,342.8, 2,002.8 um
+     - 862.8, 1,762.8 um
    * - VSS
-     - 712.8, 1,372.8, 2,032.8 um
-     - 892.8, 1,852.8 um
+     - 652.8, 1,312.8, 1,972.8 um
+     - 892.8, 1,792.8 um
 
 Figures and their workloads
 ---------------------------
 
-Every figure below comes from the release 1.2 build (RTL of commit
-e2bf771 with the flow of commit 61e2e93, made by ``make signoff`` in a clean
-clone and continued after each fix with the changed stages redone; the run
-record of release 1.2), on the final netlists with their extracted
-parasitics. Peak load is the bench run ``workload`` (four links
+Every figure below comes from the release 1.2 build: one ``make signoff``
+from a clean checkout of commit 5aa61c7 (RTL of commit e2bf771), with
+``make handoff`` on the same build (the run record of release 1.2). The
+figures are taken on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
 tracking, cancellation on, full-scale noise-like samples; 420.1 us of
 simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
 Idle load is the bench run ``idle`` (links disabled, samples arriving, APB
@@ -191,7 +194,7 @@ without cell delays, so glitch power is left out.
      - 0.531% (VDD), 0.529% (VSS)
      - 1.0%
      - sign-off's ``ir`` check at the typical corner, fed at the five taps
-       per rail, on the ``workload`` activity (100% of 76,183 pins
+       per rail, on the ``workload`` activity (100% of 76,410 pins
        annotated)
    * - static IR drop at peak, partition
      - 0.077% (VDD), 0.079% (VSS)
@@ -202,13 +205,13 @@ without cell delays, so glitch power is left out.
      - 2%
      - ``scripts/ir_share.py``, the sum of the two levels' drops
    * - current density, worst stripe
-     - 35.1% (a Metal1 rail, 0.123 mA); TopMetal2 22.1%, TopMetal1 9.1%,
-       the partitions' TopMetal1 straps 10.3%, Metal5 2.9%
+     - 29.0% (a Metal1 rail, 0.102 mA); TopMetal2 22.1%, TopMetal1 9.1%,
+       the partitions' TopMetal1 straps 10.3%, Metal5 3.0%
      - 70% of the DC limit at 125 C
      - ``scripts/current_density.py`` on the top run's currents at 1.25 x
        peak, every stripe and via of both levels
    * - current density, worst via
-     - TopVia2 7.0% (35 cuts, 19.6 mA), Via1 to Via4 4.6%, TopVia1 4.1%
+     - TopVia2 7.0% (35 cuts, 19.7 mA), Via1 to Via4 5.2%, TopVia1 4.1%
      - 70%
      - as above
    * - current density, partition alone
@@ -216,11 +219,11 @@ without cell delays, so glitch power is left out.
      - 70%
      - the partition's own run
    * - workload power
-     - top 147.9 mW, each partition 32.4 mW of it
+     - top 148.0 mW, each partition 32.4 mW of it
      -
      - sign-off's ``power`` check, typical corner
    * - idle standard-cell power
-     - 12.9% (18.6 mW at idle against 143.9 mW under the workload)
+     - 13.0% (18.7 mW at idle against 144.0 mW under the workload)
      - 15% of full load
      - ``scripts/idle_power.py``, typical corner, macros excluded
    * - memory BIST
@@ -234,7 +237,7 @@ without cell delays, so glitch power is left out.
      - ``scripts/check_scan.py`` on the final netlists, zero-delay
        Verilator
 
-At idle the top's own cells draw 13.8 mW, most of it (8.8 mW) in the clock
+At idle the top's own cells draw 13.9 mW, most of it (8.9 mW) in the clock
 tree up to the clock gates, and the four partitions 4.8 mW behind their
 closed root gates (groups of ``scripts/idle_power.py`` on the release 1.2
 build). The split by level, unit and group is in the idle-power
@@ -252,7 +255,12 @@ spine, and the residual pins are on the east edge.
 Open items
 ----------
 
-- The 2:1 outline is unmet: the die is 1.25 times as high as it is wide
+- Release 1.2 is not signed off: the flat timing check of the final
+  netlists reads setup -0.102 ns at the slow corner in ``func`` mode, on scan
+  chain 1's crossing from ``u_link1`` to ``u_link2``. Sign-off, with the
+  partition's views, passes it, and the same check passes in ``shift`` mode
+  at 25 MHz (+3.198 ns).
+- The 2:1 outline is unmet: the die is 1.26 times as high as it is wide
   (design review R10). The die-area goals of both levels are met.
 - The top's recorded DRC runs the kit's main rules. The extra rules run in
   full on the partition. The kit's density rules are run at neither level

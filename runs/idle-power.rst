@@ -126,3 +126,57 @@ groups (``u_ctrl``) 1.17 mW in all. The loop engine and BIST draw 0.02 and
 Gating the partitions' tree ahead of the root gate and the sample front end
 was not tried; the share met the 13.5% aimed at without them. Glitch power is
 left out, because the activity comes from simulations without cell delays.
+
+Release 1.2
+-----------
+
+On the release 1.2 build (one ``make signoff`` from a clean checkout of
+5aa61c7; the script ran as ``make check-idle-power`` on that build after
+the make had stopped on the flat timing check) the script reads 13.0%:
+18.659 mW at idle against 144.015 mW under the workload. By level and part
+(mW, typical corner, from the script's own table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - part
+     - idle
+     - workload
+   * - top
+     - clock network
+     - 9.160
+     - 9.920
+   * - top
+     - registers
+     - 4.106
+     - 4.859
+   * - top
+     - combinational logic
+     - 0.606
+     - 1.129
+   * - top
+     - leakage
+     - 0.006
+     - 0.006
+   * - partitions
+     - clock network
+     - 3.190
+     - 60.590
+   * - partitions
+     - registers
+     - 1.407
+     - 52.547
+   * - partitions
+     - combinational logic
+     - 0.141
+     - 14.940
+   * - partitions
+     - leakage
+     - 0.021
+     - 0.021
+
+By unit, the top's clock tree up to the gates takes 8.945 mW at idle, the
+register file 1.385 mW, each stage 0.56 to 0.66 mW and the sample front end
+0.557 mW; in the partitions the clock tree takes 3.184 mW and the ungated
+``u_ctrl`` groups 1.170 mW, all four together.

@@ -171,7 +171,7 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - not routed
      - 416,472 at the clock tree
-   * - corr_link, release 1.2 build (``release-1.2.rst``)
+   * - corr_link, release 1.2 first build (``release-1.2-first.rst``)
      - e2bf771
      - GDS, whole and release sign-off runs
      - +0.146 ns
@@ -180,7 +180,7 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0 (router and KLayout deck)
      - 386,179
-   * - dinard_corr, release 1.2 build (``release-1.2.rst``)
+   * - dinard_corr, release 1.2 first build (``release-1.2-first.rst``)
      - e2bf771
      - GDS, whole and release sign-off runs
      - +0.050 ns
@@ -189,6 +189,33 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0 (router and KLayout deck, main rules)
      - 419,956
+   * - dinard_corr, release 1.2 build from a clean checkout of 2b95de2 (``release-1.2.rst``)
+     - e2bf771
+     - GDS, whole sign-off run: ``SIGNOFF FAIL`` (slack, electrical)
+     - -0.0646 ns
+     - -0.0851 ns
+     - +0.0129 ns
+     - 0
+     - 0 (router and KLayout deck, main rules)
+     - 422,449
+   * - corr_link, release 1.2 build (``release-1.2.rst``)
+     - e2bf771 (flow of 5aa61c7)
+     - GDS, whole and release sign-off runs
+     - +0.146 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0 (router and KLayout deck)
+     - 386,179
+   * - dinard_corr, release 1.2 build (``release-1.2.rst``)
+     - e2bf771 (flow of 5aa61c7)
+     - GDS, whole and release sign-off runs; own flat timing check fails
+     - +0.026 ns (views), -0.102 ns (flat, scan crossing)
+     - 0 (views)
+     - +0.013 ns
+     - 0
+     - 0 (router and KLayout deck, main rules)
+     - 422,470
 
 The first whole sign-off run of ``corr_link`` (on the database built from
 09d1fd9, with the RTL of 397cea7) ended with slack and electrical open. The
@@ -283,7 +310,7 @@ equivalence (delay lines on emptied gated leaves), setup (-0.119 ns on a
 delay-line read) and IR (old feed taps) failed once each; the record gives
 each cause and fix.
 
-Release 1.2 build (``release-1.2.rst``): ``make signoff NUM_CORES=8
+Release 1.2 first build (``release-1.2-first.rst``): ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record`` in a clean clone of e2bf771 (the four RTL mends),
 continued after each later flow commit up to 61e2e93 with only the changed
 stages redone. The partition's route stage aborted twice in its antenna
@@ -297,3 +324,20 @@ included) and release run (31 passed) ended ``SIGNOFF PASS``: 22,227 placed
 cells, setup +0.050 ns, hold +0.021 ns, clock slew 52.6 ps, IR drop 0.531%
 (VDD) and 0.529% (VSS), 147.87 mW in the workload, area 419,956 um2, die
 5,591,248 um2, no router violations. Its figures are in ``signoff.csv``.
+
+Release 1.2 build (``release-1.2.rst``): one ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` from a clean checkout of 5aa61c7, on an empty build
+folder. The same command on a clean checkout of 2b95de2 had made the
+partition with the first build's figures and failed the top's sign-off on
+setup (-0.065 ns, a register-file read net lengthened by the third timing
+round's reroute) and capacitance (302.3 fF against 300 fF); 5aa61c7 adds
+three checked timing rounds. The partition's whole run (29 passed) and
+release run (30 passed) ended ``SIGNOFF PASS`` with the first build's
+figures. The top's whole run (30 passed, goals included) and release run
+(31 passed) ended ``SIGNOFF PASS``: 22,347 placed cells, setup +0.026 ns,
+hold +0.013 ns, clock slew 87.5 ps, IR drop 0.531% (VDD) and 0.529% (VSS),
+147.97 mW in the workload, area 422,470 um2, die 5,591,248 um2, no router
+violations. Its figures are in ``signoff.csv``. The project's flat timing
+check fails on this build (setup -0.102 ns at the slow corner in ``func``,
+scan chain 1 from ``u_link1`` to ``u_link2``), so release 1.2 is not signed
+off; every other own check, the negative runs and ``make handoff`` pass.

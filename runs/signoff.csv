@@ -19,16 +19,16 @@ dinard_corr,bench_cycles_per_sample,4
 dinard_corr,bench_samples_lost,0
 dinard_corr,bench_workload_end_ns,318034
 dinard_corr,bench_workload_start_ns,19749.8
-dinard_corr,cell_area_um2,419956
+dinard_corr,cell_area_um2,422470
 dinard_corr,core_area_um2,5.24638e+06
 dinard_corr,die_area_um2,5.59125e+06
 dinard_corr,excepted_endpoints,338
 dinard_corr,exceptions,8
-dinard_corr,hold_slack_ns,0.021101
+dinard_corr,hold_slack_ns,0.0129
 dinard_corr,max_delays_ns,7.518
 dinard_corr,period_ns,7.518
-dinard_corr,power_mw,147.871
-dinard_corr,setup_slack_ns,0.04991
+dinard_corr,power_mw,147.972
+dinard_corr,setup_slack_ns,0.025633
 dinard_corr,synth_cells,17082
 dinard_corr,timed_endpoints,17183
-dinard_corr,wire_length_um,1.97578e+06
+dinard_corr,wire_length_um,1.9986e+06
