@@ -14,6 +14,13 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BUILD_DIR)/reports
 
+# SRAM INPUT DIODES (see add_sram_input_diodes)
+if {!$retry} {
+  add_sram_input_diodes
+  detailed_placement
+  check_placement -verbose
+}
+
 # ROUTING RESOURCES
 # Metal2 is held back the most because crowding it slows detailed routing,
 # and Metal4 and Metal5 run nearly free.

@@ -45,7 +45,11 @@ export GUIDE_UTILIZATION = 0.50
 
 # POWER GRID
 export TRUNK_WIDTH = 14.0
-export TRUNK_SPACING = 2.0
+# The ring's TopMetal2 sides are wide lines that run the die's width, so
+# they are spaced by the kit's rule TM2.bR (5.0 um beside a line wider than
+# 5.0 um over a parallel run of more than 50 um). The edge margins hold the
+# ring: 2.0 + 14.0 + 5.0 + 14.0 = 35 um.
+export TRUNK_SPACING = 5.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

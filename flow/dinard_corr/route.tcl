@@ -10,96 +10,44 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 
-# PARTITION ANTENNAS
-# The checker treats a partition output's diffusion as joined at every
-# layer, but it joins only on the pin's own layer. Where the pin is on
-# Metal4, the top's Metal2 and Metal3 wire to a gate is made before that
-# join, so a diode is placed beside each gate that such a pin drives. A
-# Metal2 output needs none: its diffusion joins before any top wire that
-# reaches the gate.
-#
-# The checker leaves out the partition's own wire behind an input pin. The
-# abstract gives that wire's metal area by layer, and its sum over the
-# layers against the pin's gate area is the partition's share of the
-# cumulative ratio (limit 200). Repair with its 10% margin holds the top's
-# share to 180, so an input whose own share is at most 20 stays within 200
-# without a diode, and every other input gets one.
-set own_ratio_limit 20
-proc partition_input_ratios {lef} {
-  set ratios {}
-  set file [open $lef]
-  set pin ""
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
-      set pin $name
-      set metal 0.0
-      set gate 0.0
-    } elseif {$pin ne "" && [regexp {ANTENNAPARTIALMETALAREA ([0-9.]+)} $line -> area]} {
-      set metal [expr {$metal + $area}]
-    } elseif {$pin ne "" && [regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
-      set gate [expr {max($gate, $area)}]
-    } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
-      if {$gate > 0} {
-        dict set ratios $pin [expr {$metal / $gate}]
-      }
-      set pin ""
-    }
-  }
-  close $file
-  return $ratios
-}
-
-set lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */corr_link.lef]
-set input_ratios [partition_input_ratios $lef]
-set inputs_without_diode 0
+# PARTITION AND SRAM ANTENNAS
+# The router's antenna check and repair see a partition or an SRAM only
+# through its abstract, so the wire inside the macro is not held within the
+# limit together with the top's: the SRAM abstracts alone give an input's own
+# wire up to 36% of the cumulative limit of 200, and the repair's margin is
+# 10%. A diode is therefore placed wherever the two levels join, whatever the
+# route: beside every partition input pin; beside every gate that a
+# partition output drives, since the partition's own wire may reach its
+# output pin from a higher metal and so join its driver only there; and
+# beside every SRAM input pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode diodes
-  set inst [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr diodes
-}
-
-proc pin_layer {iterm} {
-  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-  [[lindex [$mpin getGeometry] 0] getTechLayer] getName
-}
-
-foreach partition [macros_of corr_link] {
+set partitions [macros_of corr_link]
+set input_diodes [add_pin_diodes [macro_signal_inputs $partitions] partition_antenna]
+set gates {}
+foreach partition $partitions {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set pin [[$iterm getMTerm] getName]
-      if {![dict exists $input_ratios $pin]} {
-        error "the abstract gives no antenna values for input $pin"
-      }
-      if {[dict get $input_ratios $pin] <= $own_ratio_limit} {
-        incr inputs_without_diode
-        continue
-      }
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [$box yMin]
-      continue
-    }
-    if {[pin_layer $iterm] eq "Metal2"} {
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach load [$net getITerms] {
-      set gate [$load getInst]
-      if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
-        lassign [$gate getLocation] x y
-        add_diode $net $x $y
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ![$master isBlock] && $master ne $diode} {
+        lappend gates $load
       }
     }
   }
 }
-puts "Placed $diodes diodes at the partitions' edges; $inputs_without_diode partition inputs need none."
+set gate_diodes 0
+foreach load $gates {
+  set inst [odb::dbInst_create $block $diode "output_antenna_$gate_diodes"]
+  [$inst findITerm A] connect [$load getNet]
+  $inst setLocation {*}[[$load getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  incr gate_diodes
+}
+puts "Placed $input_diodes diodes beside partition inputs and $gate_diodes beside gates that partition outputs drive."
+add_sram_input_diodes
 global_connect
 detailed_placement
 check_placement -verbose

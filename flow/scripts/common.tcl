@@ -97,6 +97,69 @@ proc macros_of {master} {
   return $found
 }
 
+# PIN DIODES
+# A diode goes beside a macro pin, just outside the macro's edge that holds
+# the pin, on the pin's net; detailed placement then legalizes it. Returns
+# the number placed.
+proc add_pin_diodes {iterms prefix} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach iterm $iterms {
+    set pin [$iterm getBBox]
+    set edge [[$iterm getInst] getBBox]
+    set x [$pin xMin]
+    set y [$pin yMin]
+    if {[$pin yMin] <= [$edge yMin]} {
+      set y [expr {[$edge yMin] - [$diode getHeight]}]
+    } elseif {[$pin yMax] >= [$edge yMax]} {
+      set y [$edge yMax]
+    } elseif {[$pin xMin] <= [$edge xMin]} {
+      set x [expr {[$edge xMin] - [$diode getWidth]}]
+    } elseif {[$pin xMax] >= [$edge xMax]} {
+      set x [$edge xMax]
+    }
+    set inst [odb::dbInst_create $block $diode "${prefix}_$count"]
+    [$inst findITerm A] connect [$iterm getNet]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# The signal inputs of the given macros that a net reaches.
+proc macro_signal_inputs {insts} {
+  set found {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]
+          && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM INPUT DIODES
+# An SRAM's abstract gives each input the metal of the SRAM's own wire behind
+# it, up to a ratio of 72 against the pin's gate, and the router's antenna
+# check and repair leave that wire out. Every signal input of an SRAM
+# therefore gets a diode beside its pin, which joins the flow's wire to
+# diffusion on the pin's own layer.
+proc add_sram_input_diodes {} {
+  set srams {}
+  foreach inst [macros] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend srams $inst
+    }
+  }
+  set placed [add_pin_diodes [macro_signal_inputs $srams] sram_antenna]
+  puts "Placed $placed diodes beside the inputs of [llength $srams] SRAMs."
+  return $placed
+}
+
 # Each macro must lie inside the core on the manufacturing grid and overlap
 # no other macro. Returns the faults found.
 proc macro_faults {} {
