@@ -236,3 +236,23 @@ check-cancel-rise-negative:
 	! python3 scripts/check_cancel_rise.py --rtl $(CANCEL_RISE_NEGATIVE)/rtl --scratch $(CANCEL_RISE_NEGATIVE) \
 	  | tee $(CANCEL_RISE_NEGATIVE).log
 	grep -q "^FAIL offset 0: no restart at block 3 or 4" $(CANCEL_RISE_NEGATIVE).log
+
+# TOPMETAL2 SPACE
+# The kit's TM2.bR on the top's GDS, with the partitions merged. The damaged
+# input adds a TopMetal2 line 1.5 um from each of the ring's lower sides.
+TOP_GDS ?= $(BUILD)/dinard_corr/final/final.gds
+TM2_NEGATIVE = $(CHECKS_DIR)/tm2_negative
+
+.PHONY: check-tm2-space check-tm2-space-negative
+own-checks: check-tm2-space
+own-checks-negative: check-tm2-space-negative
+
+check-tm2-space:
+	klayout -b -r scripts/check_tm2_space.drc -rd input=$(abspath $(TOP_GDS)) -rd topcell=dinard_corr
+
+check-tm2-space-negative:
+	@mkdir -p $(TM2_NEGATIVE)
+	$(PYTHON_EXE) tests/own/tm2/narrow_gap.py $(TOP_GDS) dinard_corr $(TM2_NEGATIVE)/dinard_corr.gds
+	! klayout -b -r scripts/check_tm2_space.drc -rd input=$(TM2_NEGATIVE)/dinard_corr.gds -rd topcell=dinard_corr \
+	  2>&1 | tee $(TM2_NEGATIVE)/check.log
+	grep -q "^CHECK tm2_wide_space FAIL 2 gaps" $(TM2_NEGATIVE)/check.log
