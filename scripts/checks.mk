@@ -238,21 +238,19 @@ check-cancel-rise-negative:
 	grep -q "^FAIL offset 0: no restart at block 3 or 4" $(CANCEL_RISE_NEGATIVE).log
 
 # TOPMETAL2 SPACE
-# The kit's TM2.bR on the top's GDS, with the partitions merged. The damaged
-# input adds a TopMetal2 line 1.5 um from each of the ring's lower sides.
+# Sign-off's drc runs signoff/decks/tm2_space.drc (the kit's TM2.bR) on the
+# top's GDS as an own deck. Here it runs on a copy with a TopMetal2 line
+# 1.5 um from each of the ring's lower sides, and must mark both gaps.
 TOP_GDS ?= $(BUILD)/dinard_corr/final/final.gds
 TM2_NEGATIVE = $(CHECKS_DIR)/tm2_negative
 
-.PHONY: check-tm2-space check-tm2-space-negative
-own-checks: check-tm2-space
+.PHONY: check-tm2-space-negative
 own-checks-negative: check-tm2-space-negative
-
-check-tm2-space:
-	klayout -b -r scripts/check_tm2_space.drc -rd input=$(abspath $(TOP_GDS)) -rd topcell=dinard_corr
 
 check-tm2-space-negative:
 	@mkdir -p $(TM2_NEGATIVE)
 	$(PYTHON_EXE) tests/own/tm2/narrow_gap.py $(TOP_GDS) dinard_corr $(TM2_NEGATIVE)/dinard_corr.gds
-	! klayout -b -r scripts/check_tm2_space.drc -rd input=$(TM2_NEGATIVE)/dinard_corr.gds -rd topcell=dinard_corr \
-	  2>&1 | tee $(TM2_NEGATIVE)/check.log
-	grep -q "^CHECK tm2_wide_space FAIL 2 gaps" $(TM2_NEGATIVE)/check.log
+	rm -f $(TM2_NEGATIVE)/tm2_space.lyrdb
+	klayout -b -r signoff/decks/tm2_space.drc -rd input=$(TM2_NEGATIVE)/dinard_corr.gds -rd top_cell=dinard_corr \
+	  -rd report=$(TM2_NEGATIVE)/tm2_space.lyrdb
+	test "$$(grep -c '<category>.TM2.bR.</category>' $(TM2_NEGATIVE)/tm2_space.lyrdb)" = 2

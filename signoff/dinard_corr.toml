@@ -19,8 +19,11 @@ sources.VSS = [["TopMetal2", 1.00, 652.80], ["TopMetal2", 1.00, 1312.80], ["TopM
 # release run does. The extra rules took over 80 minutes a deck on this die,
 # single-threaded and flat; they run in full on the partition, whose GDS the
 # top merges four times.
+# The kit's TM2.bR, a recommended rule that the main rules leave out, runs
+# as an own deck (items own/tm2_space/TM2.bR).
 [decks]
 extra_rules = false
+own = ["signoff/decks/tm2_space.drc"]
 
 # TEST PORTS AND SHIFT
 # The tester gets a quarter of the period on each side of a test port. Shift
