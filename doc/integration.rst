@@ -140,7 +140,7 @@ clock gate.
      - 91
 
 The lengths are those that the scan check traced and shifted on the final
-netlists of the release 1.2 build. Each chain passes chain k of ``u_link0``
+netlists of the release 1.3 build. Each chain passes chain k of ``u_link0``
 to ``u_link3`` and then its top segment, and every segment ends on a lockup latch. Memory BIST is started in
 ``func`` mode by writing ``TEST.BIST_START``, and is refused while a link is
 enabled. It runs March C- on all twelve macros (2,563 cycles of ``clk`` on a
@@ -154,7 +154,7 @@ The block is fed from the chip's core ring on TopMetal2 through five taps
 per rail. The chip must not route over the block on TopMetal2, which carries
 the block's straps, or on TopMetal1 and below, which the block uses. The
 taps are the points on TopMetal2 that the top's grid stage gives for the
-west and east edges in the release 1.2 build, and sign-off's IR check feeds
+west and east edges in the release 1.3 build, and sign-off's IR check feeds
 the grid there.
 
 .. list-table::
@@ -173,9 +173,10 @@ the grid there.
 Figures and their workloads
 ---------------------------
 
-Every figure below comes from the release 1.2 build: one ``make signoff``
-from a clean checkout of commit 5aa61c7 (RTL of commit e2bf771), with
-``make handoff`` on the same build (the run record of release 1.2). The
+Every figure below comes from the release 1.3 build: one ``make signoff``
+from a clean checkout of commit b16419c (RTL of commit e2bf771), with the
+top's second whole run and ``make handoff`` on the same build (the run
+record of release 1.3). The
 figures are taken on the final netlists with their extracted parasitics. Peak load is the bench run ``workload`` (four links
 tracking, cancellation on, full-scale noise-like samples; 420.1 us of
 simulation, 55,880 cycles of ``clk`` at 133 MHz with ``apb_clk`` at 50 MHz).
@@ -191,39 +192,39 @@ without cell delays, so glitch power is left out.
      - limit
      - source, corner and activity
    * - static IR drop at peak, top
-     - 0.531% (VDD), 0.529% (VSS)
+     - 0.520% (VDD), 0.530% (VSS)
      - 1.0%
      - sign-off's ``ir`` check at the typical corner, fed at the five taps
        per rail, on the ``workload`` activity (100% of 76,410 pins
        annotated)
    * - static IR drop at peak, partition
-     - 0.077% (VDD), 0.079% (VSS)
+     - 0.078% (VDD), 0.066% (VSS)
      - 0.6%
      - the partition's own run, fed over its TopMetal1 pins
    * - static IR drop, both levels at 1.25 x peak
-     - 0.761% (VDD), 0.761% (VSS)
+     - 0.747% (VDD), 0.744% (VSS)
      - 2%
      - ``scripts/ir_share.py``, the sum of the two levels' drops
    * - current density, worst stripe
-     - 29.0% (a Metal1 rail, 0.102 mA); TopMetal2 22.1%, TopMetal1 9.1%,
+     - 27.6% (a Metal1 rail, 0.097 mA); TopMetal2 22.1%, TopMetal1 9.1%,
        the partitions' TopMetal1 straps 10.3%, Metal5 3.0%
      - 70% of the DC limit at 125 C
      - ``scripts/current_density.py`` on the top run's currents at 1.25 x
        peak, every stripe and via of both levels
    * - current density, worst via
-     - TopVia2 7.0% (35 cuts, 19.7 mA), Via1 to Via4 5.2%, TopVia1 4.1%
+     - TopVia2 7.0% (35 cuts, 19.7 mA), Via1 to Via4 4.4%, TopVia1 4.1%
      - 70%
      - as above
    * - current density, partition alone
-     - 22.6% (a Metal1 rail)
+     - 24.4% (a Metal1 rail)
      - 70%
      - the partition's own run
    * - workload power
-     - top 148.0 mW, each partition 32.4 mW of it
+     - top 148.0 mW, each partition 32.5 mW of it
      -
      - sign-off's ``power`` check, typical corner
    * - idle standard-cell power
-     - 13.0% (18.7 mW at idle against 144.0 mW under the workload)
+     - 12.9% (18.5 mW at idle against 144.1 mW under the workload)
      - 15% of full load
      - ``scripts/idle_power.py``, typical corner, macros excluded
    * - memory BIST
@@ -237,9 +238,9 @@ without cell delays, so glitch power is left out.
      - ``scripts/check_scan.py`` on the final netlists, zero-delay
        Verilator
 
-At idle the top's own cells draw 13.9 mW, most of it (8.9 mW) in the clock
+At idle the top's own cells draw 13.8 mW, most of it (8.9 mW) in the clock
 tree up to the clock gates, and the four partitions 4.8 mW behind their
-closed root gates (groups of ``scripts/idle_power.py`` on the release 1.2
+closed root gates (groups of ``scripts/idle_power.py`` on the release 1.3
 build). The split by level, unit and group is in the idle-power
 run record.
 
@@ -255,13 +256,9 @@ spine, and the residual pins are on the east edge.
 Open items
 ----------
 
-- Release 1.2 is not signed off: the flat timing check of the final
-  netlists reads setup -0.102 ns at the slow corner in ``func`` mode, on scan
-  chain 1's crossing from ``u_link1`` to ``u_link2``. Sign-off, with the
-  partition's views, passes it, and the same check passes in ``shift`` mode
-  at 25 MHz (+3.198 ns).
 - The 2:1 outline is unmet: the die is 1.26 times as high as it is wide
   (design review R10). The die-area goals of both levels are met.
-- The top's recorded DRC runs the kit's main rules. The extra rules run in
-  full on the partition. The kit's density rules are run at neither level
+- The top's recorded DRC runs the kit's main rules and an own deck for the
+  kit's TM2.bR, whose own form marks nothing with KLayout 0.30.8. The extra
+  rules run in full on the partition. The kit's density rules are run at neither level
   (fill cells, no metal fill).

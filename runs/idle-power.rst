@@ -180,3 +180,56 @@ By unit, the top's clock tree up to the gates takes 8.945 mW at idle, the
 register file 1.385 mW, each stage 0.56 to 0.66 mW and the sample front end
 0.557 mW; in the partitions the clock tree takes 3.184 mW and the ungated
 ``u_ctrl`` groups 1.170 mW, all four together.
+
+Release 1.3
+-----------
+
+On the release 1.3 build (one ``make signoff`` from a clean checkout of
+b16419c, whose ``make own-checks`` ran the script) the script reads 12.9%:
+18.549 mW at idle against 144.115 mW under the workload. By level and part
+(mW, typical corner, from the script's own table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - part
+     - idle
+     - workload
+   * - top
+     - clock network
+     - 9.130
+     - 9.890
+   * - top
+     - registers
+     - 4.106
+     - 4.860
+   * - top
+     - combinational logic
+     - 0.584
+     - 1.101
+   * - top
+     - leakage
+     - 0.006
+     - 0.006
+   * - partitions
+     - clock network
+     - 3.185
+     - 60.710
+   * - partitions
+     - registers
+     - 1.408
+     - 52.547
+   * - partitions
+     - combinational logic
+     - 0.142
+     - 14.970
+   * - partitions
+     - leakage
+     - 0.021
+     - 0.021
+
+By unit, the top's clock tree up to the gates takes 8.908 mW at idle, the
+register file 1.365 mW, each stage 0.55 to 0.65 mW and the sample front end
+0.554 mW; in the partitions the clock tree takes 3.179 mW and the ungated
+``u_ctrl`` groups 1.170 mW, all four together.

@@ -159,3 +159,36 @@ clean under the same deck. The nets behind these marks were not
 traced, so whether they are inputs that the timing rounds' buffers or the
 new routing lengthened is not known, and they were not repaired: this is
 an open item of release 1.1.
+
+Release 1.3 rule
+----------------
+
+The release 1.2 top's GDS broke the cumulative ratio at an SRAM input
+(``A_BIST_ADDR[0]`` of the delay line of stage 2, Metal3 ratio 234 against
+200), once the SRAM's own wire was counted. The SRAM abstracts give an
+input's own wire a ratio of up to 72 against its gate (36% of the limit),
+which the router's check and repair leave out. Since release 1.3 the route
+stages place diodes wherever the flow's wire meets a macro's, whatever the
+route (``flow/dinard_corr/route.tcl``, ``add_sram_input_diodes`` in
+``flow/scripts/common.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - diodes in the release 1.3 build
+   * - beside each SRAM input pin, partition (2 SRAMs)
+     - 560
+   * - beside each SRAM input pin, top (4 delay lines)
+     - 616
+   * - beside each partition input pin, top
+     - 348
+   * - beside each gate that a partition output drives, on any pin layer
+     - 609
+   * - added by the router's repair, partition / top
+     - 106 / 101
+
+The final databases hold 666 (partition) and 1,674 (top) diodes. The
+stricter antenna deck of sign-off's closing notes ran on the release 1.3
+top's GDS with the partitions merged (12 minutes) and marks nothing.
+Sign-off's antenna check passes at both levels.

@@ -341,3 +341,19 @@ violations. Its figures are in ``signoff.csv``. The project's flat timing
 check fails on this build (setup -0.102 ns at the slow corner in ``func``,
 scan chain 1 from ``u_link1`` to ``u_link2``), so release 1.2 is not signed
 off; every other own check, the negative runs and ``make handoff`` pass.
+
+Release 1.3 build (``release-1.3.rst``): one ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` from a clean checkout of b16419c (release 1.2's
+RTL; the supply ring's TopMetal2 sides 5.0 um apart, and diodes beside every
+SRAM input and at every join of the top with a partition), on an empty
+build folder, ended with exit code 0 after 2 h 5 min, every own check
+passing. The partition's whole run (29 passed) and release run (30 passed)
+ended ``SIGNOFF PASS``: 25,358 placed cells, setup +0.049 ns, hold
++0.037 ns, clock slew 58.9 ps, IR drop 0.078% (VDD) and 0.066% (VSS),
+32.45 mW, area 389,757 um2. The top's whole run in the make (30 passed) and
+a second whole run with the TM2.bR own deck of 6c33ab2 (30 passed, goals
+included) and its release run (31 passed) ended ``SIGNOFF PASS``: 23,150
+placed cells, setup +0.034 ns, hold +0.028 ns, clock slew 76.0 ps, IR drop
+0.520% (VDD) and 0.530% (VSS), 148.02 mW in the workload, area
+425,016 um2, die 5,591,248 um2, no router violations. Its figures are in
+``signoff.csv``. The stricter antenna deck marks nothing on the top's GDS.

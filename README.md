@@ -17,60 +17,104 @@ The picture is the top level as streamed to GDS: four partitions in two rows
 around the spine, the upper row mirrored, and the four delay lines in chain
 order along the spine.
 
-**Status: release 1.2 is not signed off.** One `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 5aa61c7, on an empty
-build folder, built both levels from synthesis to GDS. The whole sign-off
-run of the partition `corr_link` ended `SIGNOFF PASS` (29 checks passed) and
-so did that of the top `dinard_corr` (30, goals included); their release
-runs (`signoff run --release`, each in a folder of its own) on the same
-build ended `SIGNOFF PASS` as well (30 and 31). But one of the project's own
-checks fails on that build, and the make stopped there after 2 h 8 min:
-flat timing across the hierarchy reads setup -0.102 ns at the slow corner in
-`func` mode, on scan chain 1's crossing from `u_link1` to `u_link2`
-(`signoff/pending`, row `flat_timing`; Open items). Every other own check
-passes on the same build, run after the stop (scan shift, the four-state run, IR share, current density, idle power, the floorplan rules, the clock-gate check, the cases and the CANCEL rise testbench), every own check fails
-on its damaged input (`make own-checks-negative`), and the hand-off views'
-read-back and memory BIST on the final netlists pass (`make handoff`: March
-C- on all 12 macros, and each injected stuck bit named by its macro).
-`runs/signoff.csv` holds the figures that this run's `--record` wrote, and
-`runs/release-1.2.rst` is its record. The 2:1 outline of the specification
-is unmet too (`signoff/pending`, row `outline`).
+**Status: release 1.3 is signed off.** Release 1.3 is release 1.2's RTL on
+a mended layout (section Release 1.3). One `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` from a clean checkout of commit b16419c, on an
+empty build folder, built both levels from synthesis to GDS, and its whole
+sign-off runs of the partition `corr_link` (29 checks passed) and of the
+top `dinard_corr` (30, goals included) ended `SIGNOFF PASS`, as did every
+one of the project's own checks (`make own-checks`); the make ended with
+exit code 0 after 2 h 5 min. On the same build, with the checkout at commit 6c33ab2, which
+adds the top's TopMetal2 own deck to sign-off and changes no flow stage: a
+second whole run of the top (30 passed), whose figures `runs/signoff.csv`
+holds, and the release runs of both levels (`signoff run --release`, each
+in a folder of its own) ended `SIGNOFF PASS`; the own checks passed again
+on that run, every own check failed on its damaged input (`make
+own-checks-negative`), and the hand-off views' read-back and memory BIST on
+the final netlists passed (`make handoff`). The stricter antenna deck of
+sign-off's closing notes, which credits no driver and counts the metal
+inside the macros, marks nothing on the top's GDS. `runs/release-1.3.rst`
+is the build's record. The 2:1 outline of the specification is unmet
+(`signoff/pending`, row `outline`), and release 1.3 misses five of release
+1.1's recovery goals (section Release 1.3).
 
-The last signed-off release is release 1.1, the build of commit 7a30255
-(`runs/release-1.1.rst`), without the four RTL mends of release 1.2. Release
-1.0 is commit 5acf1b9, built again by `git checkout 5acf1b9 && make signoff`
-(`runs/runs.rst`).
+Release 1.2, the build of commit 5aa61c7 (`runs/release-1.2.rst`), was not
+signed off: its flat timing failed, and its GDS broke the kit's TM2.bR and,
+with the macros' metal counted, the antenna ratio at one SRAM input.
+Release 1.1 is the build of commit 7a30255 (`runs/release-1.1.rst`), and
+release 1.0 is commit 5acf1b9, built again by `git checkout 5acf1b9 && make
+signoff` (`runs/runs.rst`).
 
 Every ECO round of both levels is a stage of the flow and runs in `make
 signoff`; no ECO script or metal patch lies outside the build.
 
 ## Targets
 
-Figures are from the release 1.2 build above. "Partition run" and "top run"
-are its whole sign-off runs of `corr_link` and `dinard_corr`, whose figures
-are in `runs/signoff.csv`; the own checks ran on the same build (`make
-own-checks`, and after its stop the checks that it had not reached).
+Figures are from the release 1.3 build above. "Partition run" is its whole
+sign-off run of `corr_link` in `make signoff`, and "top run" the second
+whole run of `dinard_corr`, with the own deck; their figures are in
+`runs/signoff.csv`. The own checks ran on the same build.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 4 cycles per sample, no sample lost | 4.0, 0 lost | bench `workload` in both runs |
-| partition setup, slow corner, 133 MHz | slack at least 0 | +0.146 ns | partition run |
-| partition hold | slack at least 0 | +0.045 ns | partition run |
-| top setup, slow corner | slack at least 0 | +0.026 ns with the partition views; -0.102 ns flat across the hierarchy, on a scan crossing in `func` mode: unmet, see Open items | top run, `scripts/flat_timing.tcl` |
-| top hold | slack at least 0 | +0.013 ns | top run |
-| clock slew | at most 150 ps at every clock pin (typical corner) | partition 66.0 ps, top 87.5 ps | partition run, top run |
-| partition cells | about 17,000 (ceiling 34,000) | 24,736 placed at 12 taps | partition run, `runs/trial-synthesis.rst` |
-| top cells | about 13,000 (ceiling 26,000) | 22,347 placed, partitions not counted | top run |
-| partition utilization | 54%, square | 54.8% (cells and macros over the core, fill excluded); die 1,004.16 x 1,006.74 um | partition run, `scripts/check_floorplan.tcl` |
+| partition setup, slow corner, 133 MHz | slack at least 0 | +0.049 ns | partition run |
+| partition hold | slack at least 0 | +0.037 ns | partition run |
+| top setup, slow corner | slack at least 0 | +0.034 ns with the partition views; +0.0345 ns flat across the hierarchy | top run, `scripts/flat_timing.tcl` |
+| top hold | slack at least 0 | +0.028 ns with the partition views; +0.0284 ns flat | top run, `scripts/flat_timing.tcl` |
+| clock slew | at most 150 ps at every clock pin (typical corner) | partition 58.9 ps, top 76.0 ps | partition run, top run |
+| partition cells | about 17,000 (ceiling 34,000) | 25,358 placed at 12 taps, 666 of them antenna diodes | partition run, `runs/trial-synthesis.rst` |
+| top cells | about 13,000 (ceiling 26,000) | 23,150 placed, 1,674 of them antenna diodes, partitions not counted | top run |
+| partition utilization | 54%, square | 55.2% (cells and macros over the core, fill excluded); die 1,004.16 x 1,006.74 um | partition run, `scripts/check_floorplan.tcl` |
 | partition outline goal | die at most 1,120,000 um2 | 1,010,928 um2 | partition run (goals) |
 | top outline goal | die at most 6,030,000 um2 | 5,591,248 um2 (2,110.08 x 2,649.78 um) | top run (goals) |
 | top outline | 2:1 | 1.26: unmet, see Open items | design review R10 |
 | channels between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan_top.tcl` |
-| DRC and LVS | clean | partition clean (main and extra rules); top clean (main rules, the partitions by their own run) | partition run, top run |
-| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | partition 0.077% (VDD) and 0.079% (VSS); top 0.531% (VDD) and 0.529% (VSS), fed at the five taps per rail; both levels 0.761% (VDD and VSS) at 1.25 x peak against 2% | partition run, top run, `scripts/ir_share.py` |
-| current density | under 70% of the DC limit at 125 C, at 1.25 x peak | partition 22.6%, top 29.0% (a Metal1 rail) (every stripe and via of both levels, the partitions' straps placed in the top) | `scripts/current_density.py` on each run |
-| idle standard-cell power | at most 15% of full load | 13.0% (18.66 mW idle against 144.02 mW in the workload, macros excluded) | `scripts/idle_power.py` on both final netlists |
-| power in the workload | | partition 32.43 mW; top 147.97 mW, the four partitions included | partition run, top run |
+| DRC and LVS | clean | partition clean (main and extra rules); top clean (main rules, the partitions by their own run, and TM2.bR by the own deck `signoff/decks/tm2_space.drc`) | partition run, top run |
+| antenna ratio with the macros' metal | at most 200 (the kit's LEF) | no marker on the top's GDS, partitions merged | the stricter antenna deck of sign-off's closing notes |
+| IR drop | 2% per rail at 1.25 x peak (partition 0.6%, top 1.0% at peak) | partition 0.078% (VDD) and 0.066% (VSS); top 0.520% (VDD) and 0.530% (VSS), fed at the five taps per rail; both levels 0.747% (VDD) and 0.744% (VSS) at 1.25 x peak against 2% | partition run, top run, `scripts/ir_share.py` |
+| current density | under 70% of the DC limit at 125 C, at 1.25 x peak | partition 24.4%, top 27.6% (every stripe and via of both levels, the partitions' straps placed in the top) | `scripts/current_density.py` on each run |
+| idle standard-cell power | at most 15% of full load | 12.9% (18.55 mW idle against 144.12 mW in the workload, macros excluded) | `scripts/idle_power.py` on both final netlists |
+| power in the workload | | partition 32.45 mW; top 148.02 mW, the four partitions included | partition run, top run |
+
+## Release 1.3
+
+Release 1.3 keeps release 1.2's RTL, ports, registers and timing, and mends
+two faults of its GDS that sign-off's top run does not show
+(`runs/release-1.3.rst`):
+
+- The supply ring's two TopMetal2 sides, 14 um wide along the die's lower
+  and upper edges, were 2.0 um apart, against the kit's TM2.bR (5.0 um
+  beside a line wider than 5.0 um over a run of more than 50 um). They are
+  now 5.0 um apart, inside the same edge margins, so the die, the straps
+  and the feed taps are unchanged. The top's sign-off drc runs the rule as
+  an own deck, since its main rules leave it out and the kit's own TM2.bR
+  marks nothing here (KLayout 0.30.8) even on two such lines.
+- An SRAM BIST address input of a delay line reached a cumulative Metal3
+  antenna ratio of 234 against 200 once the SRAM's own wire was counted,
+  which the router's check leaves out. Both levels now place a diode beside
+  every SRAM input pin, and the top one beside every partition input pin
+  and beside every gate that a partition output drives.
+
+The diodes cost cells. Against release 1.1's recovery goals (release 1.1's
+and 1.2's figures from their records):
+
+| figure | release 1.1 | release 1.2 | release 1.3 | release 1.1 goal |
+|---|---|---|---|---|
+| partition placed cells | 24,736 | 24,736 | 25,358 | at most 25,000: missed |
+| top placed cells | 21,837 | 22,347 | 23,150 | at most 21,964: missed |
+| workload power | 146.43 mW | 147.97 mW | 148.02 mW | below 147.2 mW: missed |
+| idle standard-cell power | 13.0% | 13.0% | 12.9% | at most 15% |
+| top setup / hold | +0.083 / +0.027 ns | +0.026 / +0.013 ns | +0.034 / +0.028 ns | at least +0.056 / +0.006 ns: setup missed |
+| partition setup / hold | +0.152 / +0.049 ns | +0.146 / +0.045 ns | +0.049 / +0.037 ns | at least +0.100 / +0.030 ns: setup missed |
+
+The release 1.1 goals were the targets of the release 1.1 recovery, not
+limits of the specification. The partition's 622 more cells include its
+560 SRAM-input diodes, and the top's 803 more include 1,198 more diodes at
+the joins (1,573 against release 1.2's 375). The partition's worst setup
+path is now inside its regenerator (`u_regen/u_replay_code/index[1]` to
+`u_regen/replay_chips[0]`); why it lost 0.097 ns, and where the further
+0.05 mW of workload power comes from, was not traced.
 
 ## Release 1.2
 
@@ -91,23 +135,9 @@ four defects of its RTL, each with a test that failed before the mend
 - The held low half of the memory window takes the core reset, so `MEM_LO`
   reads 0 after it (case `memory_reset`).
 
-Release 1.1 was a recovery of area and power, with goals of its own. Against
-them (release 1.1's figures from its record):
-
-| figure | release 1.1 | release 1.2 | release 1.1 goal |
-|---|---|---|---|
-| partition placed cells | 24,736 | 24,736 | at most 25,000 |
-| top placed cells | 21,837 | 22,347 | at most 21,964: missed |
-| workload power | 146.43 mW | 147.97 mW | below 147.2 mW: missed |
-| idle standard-cell power | 13.0% | 13.0% | at most 15% |
-| top setup / hold | +0.083 / +0.027 ns | +0.026 / +0.013 ns | at least +0.056 / +0.006 ns: setup missed |
-| partition setup / hold | +0.152 / +0.049 ns | +0.146 / +0.045 ns | at least +0.100 / +0.030 ns |
-
-The release 1.1 goals were the targets of the release 1.1 recovery, not
-limits of the specification. Release 1.2 misses three of them, and the
-causes were not traced: the top holds 510 more placed cells than release 1.1
-and draws 1.54 mW more, 1.2 mW of it in the four partitions (0.3 mW each),
-and its setup slack is 0.057 ns smaller.
+Its build (commit 5aa61c7, `runs/release-1.2.rst`) was not signed off: flat
+timing read -0.102 ns on a scan crossing, and its GDS broke the two rules
+that release 1.3 mends.
 
 ## RTL freeze
 
@@ -130,8 +160,9 @@ each reason.
 
 ## Verification
 
-Every row is from the release 1.2 build (`make signoff` from a clean
-checkout of commit 5aa61c7), and CI runs the first four rows on each change.
+Every row is from the release 1.3 build (`make signoff` from a clean
+checkout of commit b16419c, and the runs after it on the same build), and CI
+runs the first four rows on each change.
 
 | check | result | run |
 |---|---|---|
@@ -144,22 +175,16 @@ checkout of commit 5aa61c7), and CI runs the first four rows on each change.
 | gate simulation | 24 of 24 runs on the synthesized and final netlists of each level | partition run, top run |
 | equivalence, RTL match and crossings of the final netlists | pass at both levels | partition run, top run |
 | scan shift, final netlists | partition 2,623 of 2,623 flops in 4 chains; top 13,658 of 13,658 flops in 5 chains | `scripts/check_scan.py` |
-| flat timing across the hierarchy, both final netlists with their SPEF, slow and fast corners, `func` and `shift` | fail: setup -0.102 ns at the slow corner in `func`, on scan chain 1 from `u_link1`'s lockup latch to `u_link2`'s first chain flop; `shift` at both corners and `func` at the fast one pass (hold +0.013 ns) | `scripts/flat_timing.tcl` |
+| flat timing across the hierarchy, both final netlists with their SPEF, slow and fast corners, `func` and `shift` | pass: setup +0.0345 ns (slow, `func`), hold +0.0284 ns (fast) | `scripts/flat_timing.tcl` |
 | four-state run, no unknown control output after reset | pass on the RTL and on both final netlists | `scripts/check_xprop.py` |
-| floorplan rules on the final databases | pass: partition 54.8%, 4 chains traced; top spine rows at 58.8% against 50% +- 10 points, channels 29.76 um | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` |
-| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate, the CANCEL rise testbench on a copy of the RTL with the defect put back | every check fails as its target expects | `make own-checks-negative` |
+| floorplan rules on the final databases | pass: partition 55.2%, 4 chains traced; top spine rows at 59.1% against 50% +- 10 points, channels 29.76 um | `scripts/check_floorplan.tcl`, `scripts/check_floorplan_top.tcl` |
+| each own check on a damaged input: a cut scan chain at each level, an unknown reset, an unreadable partition SPEF, an IR sum over 2% and a report without its IR check, damaged, off-grid and over-limit current files, a sign-off folder without its netlist, crowded rows and broken chains in both final databases, a forced-open clock gate, the CANCEL rise testbench on a copy of the RTL with the defect put back, the top's GDS with a TopMetal2 line 1.5 um from each of the ring's lower sides | every check fails as its target expects | `make own-checks-negative` |
+| TopMetal2 space beside wide lines (the kit's TM2.bR) on the top's GDS | no marker | top run's drc, own deck `signoff/decks/tm2_space.drc` |
+| antenna ratio on the top's GDS with the metal and gates inside the macros, crediting no driver that only a higher metal joins | no marker (12 minutes, partitions merged) | the stricter antenna deck of sign-off's closing notes |
 | hand-off read-back and memory BIST on the hand-off netlists | pass (62 items, none failed): setup and hold of both levels at every corner and mode within 0.01 ns of sign-off, 149 and 196 pins against their GDS labels; March C- passes on all 12 macros and each injected fault names its macro | `make handoff` |
 
 ## Open items
 
-- Flat timing across the hierarchy, one of the project's own checks, fails
-  on the release 1.2 build: setup -0.102 ns at the slow corner in `func`, on
-  scan chain 1's half-cycle crossing from `u_link1`'s lockup latch to
-  `u_link2`'s first chain flop (1.23 ns of port and top buffers and wire,
-  then a 0.85 ns hold delay cell inside `u_link2`). Sign-off, which times
-  the top with the partition's views, passes it. The path was not traced
-  further or repaired, so release 1.2 is not signed off
-  (`signoff/pending`, row `flat_timing`; `runs/release-1.2.rst`).
 - The specification asks for a 2:1 outline. Square partitions in two rows of
   two around a horizontal spine are always taller than wide, so the die stays
   about 1.26 times as high as it is wide (design review R10). The die-area
@@ -169,20 +194,25 @@ checkout of commit 5aa61c7), and CI runs the first four rows on each change.
   transition limit that the top's repair meets; the flat check covers the
   rest.
 - The top's recorded DRC runs the kit's main rules only, as the configuration
-  sets for a design over 10,000 cells; the extra rules run in full on the
-  partition, whose GDS the top merges. The kit's density rules are run at
-  neither level (fill cells, no metal fill).
-- Release 1.2 misses three of release 1.1's recovery goals (section Release
-  1.2): 22,347 top cells (goal at most 21,964), 147.97 mW (goal below
-  147.2 mW) and top setup +0.026 ns (goal +0.056 ns). The causes were not
-  traced.
-- The stricter antenna deck of sign-off's closing notes, which credits no
-  driver, marks the release 1.2 top's GDS at 6 places (30 shapes, the
-  cumulative-ratio rule Ant.b from Metal3 to TopMetal2), all inside the
-  SRAMs of the delay lines of stages 1 (ratios 200.6 and 205.8) and 2
-  (233.6), against 200, of which the notes let 220 stand. The nets behind
-  them were not traced or repaired (`runs/release-1.2.rst`). Sign-off's
-  antenna check, with the kit's rules, passes.
+  sets for a design over 10,000 cells, and the own deck for TM2.bR; the
+  extra rules run in full on the partition, whose GDS the top merges, and
+  not on the top, where they took over 80 minutes a deck. The kit's density
+  rules are run at neither level (fill cells, no metal fill).
+- The kit's own TM2.bR (`run_drc.py --table=topmetal2`, KLayout 0.30.8)
+  marks nothing on a layout of two 14 um TopMetal2 lines 2 um apart over
+  200 um, in deep or flat mode, so the top's sign-off runs its own deck for
+  that rule. Other recommended rules of the kit's deck were not examined
+  for the same fault.
+- Release 1.3 misses five of release 1.1's recovery goals (section Release
+  1.3): 25,358 partition cells (goal at most 25,000), 23,150 top cells
+  (goal at most 21,964), 148.02 mW (goal below 147.2 mW), top setup
+  +0.034 ns (goal +0.056 ns) and partition setup +0.049 ns (goal +0.100 ns).
+  The diodes account for much of the cells; the slack and power losses were
+  not traced.
+- The stricter antenna deck of sign-off's closing notes is run by hand on
+  the top's GDS for each release (its command is in the release record); no
+  make target runs it. Sign-off's antenna check, with the kit's rules,
+  passes at both levels.
 - The ECO rounds before the last (the partition's rounds up to eco3, the
   top's rounds up to eco7) count capacitance violators from
   `report_check_types -violators`, which once missed an SRAM output 0.28 fF
