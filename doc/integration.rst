@@ -258,7 +258,9 @@ Open items
 
 - The 2:1 outline is unmet: the die is 1.26 times as high as it is wide
   (design review R10). The die-area goals of both levels are met.
-- The top's recorded DRC runs the kit's main rules and an own deck for the
-  kit's TM2.bR, whose own form marks nothing with KLayout 0.30.8. The extra
+- The top's recorded DRC runs the kit's main rules and an own deck for
+  TM2.bR between two wide TopMetal2 lines. The kit's wide-line space rules
+  M1.e, M1.f, Mn.e, Mn.f and TM2.bR mark no gap between two wide lines
+  (KLayout 0.30.8); only TM2.bR is checked for that case. The extra
   rules run in full on the partition. The kit's density rules are run at neither level
   (fill cells, no metal fill).

@@ -19,7 +19,7 @@ sources.VSS = [["TopMetal2", 1.00, 652.80], ["TopMetal2", 1.00, 1312.80], ["TopM
 # release run does. The extra rules took over 80 minutes a deck on this die,
 # single-threaded and flat; they run in full on the partition, whose GDS the
 # top merges four times.
-# The kit's TM2.bR, a recommended rule that the main rules leave out, runs
+# TM2.bR between two wide lines, which the kit's TM2.bR does not mark, runs
 # as an own deck (items own/tm2_space/TM2.bR).
 [decks]
 extra_rules = false

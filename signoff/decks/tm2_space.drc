@@ -1,10 +1,8 @@
 # TOPMETAL2 SPACE BESIDE WIDE LINES
 # The kit's rule TM2.bR: TopMetal2 lines are at least 5.0 um apart where one
 # of them is wider than 5.0 um and they run side by side for more than
-# 50 um. The top's drc runs the kit's main rules, which leave this
-# recommended rule out, and the kit's own TM2.bR, a separation between
-# TopMetal2 and its wide part, marks nothing here (KLayout 0.30.8) even on
-# two 14 um lines 2 um apart. This deck takes the space between TopMetal2
+# 50 um. The kit's TM2.bR runs with the main rules, but it marks no gap
+# between two wide lines. This deck takes the space between TopMetal2
 # shapes over such a run and marks each gap that touches a wide part.
 #
 # Sign-off's drc runs it as an own deck of the top. By hand:

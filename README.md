@@ -87,9 +87,9 @@ two faults of its GDS that sign-off's top run does not show
   and upper edges, were 2.0 um apart, against the kit's TM2.bR (5.0 um
   beside a line wider than 5.0 um over a run of more than 50 um). They are
   now 5.0 um apart, inside the same edge margins, so the die, the straps
-  and the feed taps are unchanged. The top's sign-off drc runs the rule as
-  an own deck, since its main rules leave it out and the kit's own TM2.bR
-  marks nothing here (KLayout 0.30.8) even on two such lines.
+  and the feed taps are unchanged. The kit's TM2.bR runs with the main
+  rules, but it marks no gap between two wide lines, so an own deck checks
+  that case in the top's sign-off drc.
 - An SRAM BIST address input of a delay line reached a cumulative Metal3
   antenna ratio of 234 against 200 once the SRAM's own wire was counted,
   which the router's check leaves out. Both levels now place a diode beside
@@ -198,11 +198,9 @@ runs the first four rows on each change.
   extra rules run in full on the partition, whose GDS the top merges, and
   not on the top, where they took over 80 minutes a deck. The kit's density
   rules are run at neither level (fill cells, no metal fill).
-- The kit's own TM2.bR (`run_drc.py --table=topmetal2`, KLayout 0.30.8)
-  marks nothing on a layout of two 14 um TopMetal2 lines 2 um apart over
-  200 um, in deep or flat mode, so the top's sign-off runs its own deck for
-  that rule. Other recommended rules of the kit's deck were not examined
-  for the same fault.
+- The kit's wide-line space rules M1.e, M1.f, Mn.e, Mn.f and TM2.bR mark
+  no gap between two wide lines (KLayout 0.30.8). The own deck checks
+  TM2.bR; the others are not checked for that case.
 - Release 1.3 misses five of release 1.1's recovery goals (section Release
   1.3): 25,358 partition cells (goal at most 25,000), 23,150 top cells
   (goal at most 21,964), 148.02 mW (goal below 147.2 mW), top setup
